@@ -19,6 +19,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Timing on the extracted wires
+# The port budgets count from the mean clock arrival that the SDC finds when
+# it is read, so the parasitics go in first, as in sign-off. Read after the
+# SDC, they left the func hold 3 ps better than sign-off's.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 define_timing_scenes
 read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -51,13 +51,14 @@ set core_area [expr {($final_area + $macro_area) / $target_utilization}]
 
 # Die and core
 # The die, not the core, is held to the aspect ratio. Its width is solved
-# from (W - 2m)(aW - 2m) = core area, then rounded up to whole 0.432 um steps
-# (sites and M5 tracks) and the height to whole rows.
+# from (W - 2m)(aW - 2m) = core area and rounded to the nearest 0.432 um step
+# (sites and M5 tracks), and its height is the whole number of rows nearest
+# to a times the width.
 set m $core_margin
 set a $aspect_ratio
 set p [expr {2 * $m * (1 + $a)}]
 set die_width [expr {($p + sqrt($p * $p - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-set die_width [expr {ceil($die_width / 0.432) * 0.432}]
+set die_width [expr {round($die_width / 0.432) * 0.432}]
 set die_height [expr {round($a * $die_width / 0.27) * 0.27}]
 set core_x0 $m
 set core_y0 $m
@@ -394,9 +395,10 @@ connect_supplies
 # Record
 set report [open $::env(RESULTS_DIR)/2_floorplan.rpt w]
 puts $report [format "lanes                 %d" $lanes]
-puts $report [format "synthesized cells     %.0f um2 (scan flops counted)" $cell_area]
-puts $report [format "projected cells       %.0f um2" $final_area]
-puts $report [format "RFs                   %.0f um2" $macro_area]
+puts $report [format "synthesized cells     %.1f um2 (scan flops counted)" $cell_area]
+puts $report [format "projected cells       %.1f um2" $final_area]
+puts $report [format "RFs                   %.1f um2" $macro_area]
+puts $report [format "projected utilization %.2f%%" [expr {100 * ($final_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "core                  %.2f x %.2f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "die                   %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_height / $die_width}]]
 puts $report [format "band                  %.2f um" $band]

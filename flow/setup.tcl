@@ -30,11 +30,9 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Floorplan
 set target_utilization 0.53
 # Growth from the synthesized area with scan flops to the routed cells and
-# taps. The plan's first guess of 1.25 left the first routed run at 50.8%
-# (4,324 um2 against 3,669), 1.18 left the second at 52.4% and 1.15 the
-# third at 53.8%, since the die moves in whole track and row steps. 1.165
-# lands the routed design nearest 53%.
-set area_growth 1.165
+# taps. The routed design of commit bee3c78 had 4,277.0 um2 of cells and
+# taps against 3,692.6 um2 synthesized.
+set area_growth 1.158
 set aspect_ratio 1.6
 
 # Bumps
@@ -45,7 +43,12 @@ set aspect_ratio 1.6
 set bump_offset {15.0 0.0}
 set bump_phase 1
 set core_margin 2.16
-set west_strip 4.32
+# The always-on M9 VDD strap nearest the west edge runs at 5.30 to 6.22 um.
+# With the region's edge at 6.48 um the grid generator cut that strap at the
+# region and filled the strip above it with two 1.0 um straps 0.52 um apart,
+# under the M9 spacing rule. The strip's extra two sites keep the strap clear
+# of the region over its whole height.
+set west_strip 5.184
 set rf_halo_x 1.296
 set rf_halo_y 2.16
 set rf_channel 4.32

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 standard cells
-cells = 100000
+# Ceiling at about twice the measured size: 22,447 cells at seven lanes
+# against a planned 50,000, with no function left out
+cells = 50000
 
 [limits]
 # 3% of 0.7 V at 1.25 times the workload's power. Static drop is linear in
@@ -73,3 +74,10 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at 53% utilization of the routed cells, taps and register files
+# (6,962 um2 at seven lanes), with a 2.16 um core margin and a 1.6:1 die:
+# about 94.2 x 150.7 um on the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 14200
