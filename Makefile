@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include tools/checks.mk
 include checks/checks.mk
+include checks/timing.mk
 include flow/flow.mk
 include tools/bench.mk
 

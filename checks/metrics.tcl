@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set slvt_limit 0.25
-set utilization_tolerance 0.01
+# Routed utilization window around the 53% target
+set utilization_below 0.001
+set utilization_above 0.01
 set skew_share 0.05
 
 foreach name {DEF_FILE SDC_FILE} {
@@ -56,13 +58,80 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
-set limit "[percent $target_utilization] +-[percent $utilization_tolerance], routed"
+set low [expr {$target_utilization - $utilization_below}]
+set high [expr {$target_utilization + $utilization_above}]
+set limit "[percent $low] to [percent $high], routed"
 if {!$routed} {
   result utilization [percent $utilization] $limit "N/A, reported only before routing"
-} elseif {abs($utilization - $target_utilization) <= $utilization_tolerance} {
+} elseif {$utilization >= $low - 1e-9 && $utilization <= $high + 1e-9} {
   result utilization [percent $utilization] $limit PASS
 } else {
   result utilization [percent $utilization] $limit FAIL
+}
+
+# Region and band density, reported only
+# Cell area is clipped to each box, so a cell across an edge counts on both
+# sides in part. Fill is left out, taps and RFs count.
+proc overlap {box x0 y0 x1 y1} {
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+
+proc area_um2 {dbu2} {
+  expr {$dbu2 / pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}
+}
+
+proc density_line {name used area note} {
+  set figure [format "%s (%.1f of %.1f um2)" [percent [expr {$used / $area}]] [area_um2 $used] [area_um2 $area]]
+  puts [format "metrics: %-12s %-38s %-30s %s" $name $figure $note "reported only"]
+}
+
+set region_boxes {}
+set region [$block findRegion PD_COL]
+if {$region ne "NULL"} {
+  foreach box [$region getBoundaries] {
+    lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set band_count [lane_count]
+set band_height [expr {double([$core dy]) / $band_count}]
+set core_used 0.0
+set region_used 0.0
+set band_used [lrepeat $band_count 0.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set core_used [expr {$core_used + [overlap $box [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}]
+  foreach region_box $region_boxes {
+    set region_used [expr {$region_used + [overlap $box {*}$region_box]}]
+  }
+  set first [expr {max(0, int(([$box yMin] - [$core yMin]) / $band_height))}]
+  set last [expr {min($band_count - 1, int(([$box yMax] - [$core yMin]) / $band_height))}]
+  for {set lane $first} {$lane <= $last} {incr lane} {
+    set y0 [expr {[$core yMin] + $lane * $band_height}]
+    set shared [overlap $box [$core xMin] $y0 [$core xMax] [expr {$y0 + $band_height}]]
+    lset band_used $lane [expr {[lindex $band_used $lane] + $shared}]
+  }
+}
+
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set region_area 0.0
+foreach region_box $region_boxes {
+  lassign $region_box x0 y0 x1 y1
+  set region_area [expr {$region_area + double($x1 - $x0) * ($y1 - $y0)}]
+}
+if {$region_area > 0} {
+  density_line PD_COL $region_used $region_area "cells in the region box"
+  density_line always-on [expr {$core_used - $region_used}] [expr {$core_area - $region_area}] \
+    "core outside the region"
+} else {
+  puts [format "metrics: %-12s %-38s %-30s %s" PD_COL "no region in the layout" "" "reported only"]
+}
+for {set lane 0} {$lane < $band_count} {incr lane} {
+  density_line "band $lane" [lindex $band_used $lane] [expr {$band_height * [$core dx]}] "lane $lane, full core width"
 }
 
 # Aspect ratio
