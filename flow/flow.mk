@@ -17,7 +17,7 @@ endef
 include flow/place.mk
 include flow/backend.mk
 
-.PHONY: floorplan pdn ir-estimate floorplan-check floorplan-check-cases picture FORCE
+.PHONY: floorplan pdn ir-estimate floorplan-check floorplan-check-cases picture congestion-picture FORCE
 FORCE:
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -88,3 +88,12 @@ picture: $(FLOW_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(FLOW_DIR)/6_final.png \
 	  $(OPENROAD) -no_splash -no_settings -gui -exit flow/picture.tcl
 	convert $(FLOW_DIR)/6_final.png -resize 75% -colors 8 doc/layout.png
+
+# Placement density and congestion of the placed design, for the plan
+congestion-picture: $(FLOW_DIR)/5_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< DENSITY_PICTURE=$(FLOW_DIR)/5_density.png \
+	  CONGESTION_PICTURE=$(FLOW_DIR)/5_congestion.png \
+	  $(OPENROAD) -no_splash -no_settings -gui -exit flow/congestion_picture.tcl > $(FLOW_DIR)/5_congestion_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/5_congestion_picture.log; exit 1; }
+	convert $(FLOW_DIR)/5_density.png -colors 16 doc/density.png
+	convert $(FLOW_DIR)/5_congestion.png -resize 75% -colors 16 doc/congestion.png

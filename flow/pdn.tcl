@@ -32,7 +32,7 @@ proc raster {offset origin base pitch} {
 foreach {grid domain supply origin_x origin_y} [list \
     core CORE VDD $core_x0 $core_y0 \
     col PD_COL VDD_COL $region_x0 $region_y0] {
-  define_pdn_grid -name $grid -voltage_domains $domain -pins M9
+  define_pdn_grid -name $grid -voltage_domains $domain -pins {M8 M9}
 
   # Rails and the straps shared with signals
   # M5 pairs every 2.7 um, twice the kit's stock density, feed both the rails
@@ -149,6 +149,52 @@ foreach net_name {VSS VDD} {
   }
 }
 puts "pdn: $joints strap joints across the region's edges"
+
+# Strap ends at the region's south edge
+# Where a VDD strap of the always-on grid and a VDD_COL strap of the region
+# meet end to end on M9, pdngen leaves them 0.5 um apart, and every M9 shape
+# with an edge of 1 um or more needs 1 um (M9.S.8). The VDD_COL strap and its
+# pin start 1 um above the VDD strap instead. That end carries no via.
+set m9_space [dbu 1.0]
+set trimmed 0
+foreach south_shape $top_shapes {
+  lassign $south_shape net layer x0 y0 x1 y1
+  if {$net ne "VDD" || [$layer getName] ne "M9"} {
+    continue
+  }
+  foreach swire [[$block findNet VDD_COL] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer
+          || [$box xMin] != $x0 || [$box xMax] != $x1
+          || [$box yMin] <= $y1 || [$box yMin] - $y1 >= $m9_space} {
+        continue
+      }
+      set old_y0 [$box yMin]
+      set new_y0 [expr {$y1 + $m9_space}]
+      set top [$box yMax]
+      foreach via [$swire getWires] {
+        if {[$via isVia] && [$via xMax] > $x0 && [$via xMin] < $x1
+            && [$via yMin] < $new_y0 && [$via yMax] > $old_y0} {
+          error "pdn: a VDD_COL via lies in the M9 strap end at ([um $x0], [um $old_y0])"
+        }
+      }
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $new_y0 $x1 $top STRIPE
+      foreach pin [[$block findBTerm VDD_COL] getBPins] {
+        foreach pin_box [$pin getBoxes] {
+          if {[$pin_box getTechLayer] eq $layer && [$pin_box xMin] == $x0
+              && [$pin_box yMin] == $old_y0} {
+            set pin_top [$pin_box yMax]
+            odb::dbBox_destroy $pin_box
+            odb::dbBox_create $pin $layer $x0 $new_y0 $x1 $pin_top
+          }
+        }
+      }
+      incr trimmed
+    }
+  }
+}
+puts "pdn: $trimmed VDD_COL straps start 1 um above the VDD straps below them"
 
 foreach net_name {VDD VDD_COL VSS} {
   check_power_grid -net $net_name -error_file $::env(RESULTS_DIR)/4_pdn_$net_name.rpt
