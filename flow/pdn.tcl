@@ -32,7 +32,7 @@ proc raster {offset origin base pitch} {
 foreach {grid domain supply origin_x origin_y} [list \
     core CORE VDD $core_x0 $core_y0 \
     col PD_COL VDD_COL $region_x0 $region_y0] {
-  define_pdn_grid -name $grid -voltage_domains $domain -pins {M8 M9}
+  define_pdn_grid -name $grid -voltage_domains $domain -pins M9
 
   # Rails and the straps shared with signals
   # M5 pairs every 2.7 um, twice the kit's stock density, feed both the rails
@@ -195,6 +195,27 @@ foreach south_shape $top_shapes {
   }
 }
 puts "pdn: $trimmed VDD_COL straps start 1 um above the VDD straps below them"
+
+# M8 supply pins
+# The abstract shows every supply's M8 straps as well as its M9 pins. With
+# M8 as a pin layer pdngen stretches the M8 straps to the core's edges and
+# leaves them 0.5 um short of the other domain's (M8.S.8 asks 1 um), so the
+# pins are added to the straps as they stand.
+foreach net_name {VDD VDD_COL VSS} {
+  set bterm [$block findBTerm $net_name]
+  set pin [odb::dbBPin_create $bterm]
+  set shapes 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr shapes
+      }
+    }
+  }
+  $pin setPlacementStatus FIRM
+  puts "pdn: $net_name pin has $shapes M8 shapes"
+}
 
 foreach net_name {VDD VDD_COL VSS} {
   check_power_grid -net $net_name -error_file $::env(RESULTS_DIR)/4_pdn_$net_name.rpt
