@@ -10,6 +10,7 @@ include tools/checks.mk
 include checks/checks.mk
 include checks/timing.mk
 include flow/flow.mk
+include checks/handoff.mk
 include tools/bench.mk
 
 # RF views for timing and power

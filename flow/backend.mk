@@ -81,14 +81,38 @@ $(FLOW_DIR)/rba_pins.txt: $(FLOW_DIR)/6_final.odb flow/pin_order.tcl
 	RESULTS_DIR=$(FLOW_DIR) $(ROUTER) -threads $(THREADS) -exit -no_init \
 	  -log $(FLOW_DIR)/pin_order.log flow/pin_order.tcl
 
-handoff: final $(LIB_VIEWS) $(FLOW_DIR)/rba_pins.txt
+# Constraints by mode, resolved on the routed block, since the project's
+# own source the sign-off's SDC procedures and use Tcl variables
+SDC_MODES := func coloff shift
+RESOLVED_SDCS := $(SDC_MODES:%=$(FLOW_DIR)/rba_%.sdc)
+
+$(FLOW_DIR)/sdc_%.md5: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef flow/sdc_resolve.tcl flow/setup.tcl \
+  constraints/rba_%.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
+	$(write_stamp)
+
+.PRECIOUS: $(FLOW_DIR)/sdc_%.md5
+
+$(FLOW_DIR)/rba_%.sdc: $(FLOW_DIR)/sdc_%.md5
+	RESULTS_DIR=$(FLOW_DIR) SDC_MODE=$* \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init -log $(FLOW_DIR)/sdc_$*.log flow/sdc_resolve.tcl
+
+# Power intent of the routed netlist, from the region's group and the clamps
+$(FLOW_DIR)/upf_netlist.md5: $(FLOW_DIR)/6_final.odb flow/upf_netlist.tcl flow/setup.tcl upf/rba.upf FORCE
+	$(write_stamp)
+
+$(FLOW_DIR)/rba_netlist.upf: $(FLOW_DIR)/upf_netlist.md5
+	RESULTS_DIR=$(FLOW_DIR) \
+	  $(ROUTER) -threads $(THREADS) -exit -no_init -log $(FLOW_DIR)/upf_netlist.log flow/upf_netlist.tcl
+
+handoff: final $(LIB_VIEWS) $(RESOLVED_SDCS) $(FLOW_DIR)/rba_pins.txt $(FLOW_DIR)/rba_netlist.upf
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sdc
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/rba.gds
 	cp $(FLOW_DIR)/6_final.lef $(HANDOFF_DIR)/rba.lef
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/rba.v
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/rba.spef
 	cp $(LIB_VIEWS) $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	cp $(RESOLVED_SDCS) $(HANDOFF_DIR)/sdc/
 	cp upf/rba.upf $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/rba_netlist.upf $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/rba_pins.txt $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc

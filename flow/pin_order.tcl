@@ -1,4 +1,4 @@
-# Pin order of the routed block, edge by edge from south to north
+# Pin order of the routed block, edge by edge
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -31,10 +31,10 @@ foreach term [$block getBTerms] {
 }
 
 set out [open $::env(RESULTS_DIR)/rba_pins.txt w]
-puts $out "# edge order pin layer x_um y_um, each edge from south to north"
-foreach edge {west east south north} {
+puts $out "# edge order pin layer x_um y_um, west and east edges from south to north, south and north from west to east"
+foreach {edge axis} {west 1 east 1 south 2 north 2} {
   set order 0
-  foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+  foreach row [lsort -integer -index $axis [lsearch -all -inline -index 0 $rows $edge]] {
     lassign $row edge y x name layer
     puts $out [format "%s %d %s %s %.3f %.3f" $edge $order $name $layer [um $x] [um $y]]
     incr order

@@ -13,7 +13,7 @@ connect_supply_net VDD_COL -ports VDD_COL
 connect_supply_net VSS -ports VSS
 
 # Domains
-create_power_domain PD_TOP
+create_power_domain PD_TOP -include_scope
 create_power_domain PD_COL -elements {u_lane[3] u_lane[4] u_lane[5] u_lane[6]}
 set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_COL -primary_power_net VDD_COL -primary_ground_net VSS

@@ -1,0 +1,2 @@
+# The abstract without the pin out_end
+/^  PIN out_end$/,/^  END out_end$/d

@@ -1,0 +1,2 @@
+# out_end left out
+/ out_end /d
