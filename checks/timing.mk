@@ -1,25 +1,23 @@
 # Setup and hold of the routed block by mode, corner and path class
 
 TIMING_DIR ?= $(BUILD)/timing
-TIMING_ODB ?= $(FLOW_DIR)/6_final.odb
+TIMING_DEF ?= $(FLOW_DIR)/6_final.def
 TIMING_SPEF ?= $(FLOW_DIR)/6_final.spef
 TIMING_SDC_DIR ?= constraints
 TIMING_MODES := func coloff shift
 TIMING_CORNERS := SS FF
 TIMING_TABLES := $(foreach corner,$(TIMING_CORNERS),$(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/classes_$(mode)_$(corner).txt))
-ROUTER ?= $(OPENROAD)
 PYTHON_EXE ?= python3
 
 .PHONY: timing-classes timing-classes-cases FORCE
 FORCE:
 
-# One session per mode and corner, as sign-off times them. The database is
-# the router's own, so the router's timer reads it.
+# One session per mode and corner, as sign-off times them, on the DEF
 # $(1) mode, $(2) corner, $(3) SDC, $(4) SPEF, $(5) table
 define timing_session
-ODB_FILE=$(TIMING_ODB) SPEF_FILE=$(4) SDC_FILE=$(3) TIMING_MODE=$(1) TIMING_CORNER=$(2) \
+DEF_FILE=$(TIMING_DEF) SPEF_FILE=$(4) SDC_FILE=$(3) TIMING_MODE=$(1) TIMING_CORNER=$(2) \
   TABLE_FILE=$(5) RESULTS_DIR=$(dir $(5)) \
-  $(ROUTER) -threads $(THREADS) -exit -no_init flow/timing_classes.tcl > $(basename $(5)).log 2>&1
+  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/timing_classes.tcl > $(basename $(5)).log 2>&1
 endef
 
 # Tables are always redone, so that none is left from an older layout

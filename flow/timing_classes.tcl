@@ -10,12 +10,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {ODB_FILE SPEF_FILE SDC_FILE TIMING_MODE TIMING_CORNER TABLE_FILE} {
+foreach name {DEF_FILE SPEF_FILE SDC_FILE TIMING_MODE TIMING_CORNER TABLE_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {ODB_FILE SPEF_FILE SDC_FILE} {
+foreach name {DEF_FILE SPEF_FILE SDC_FILE} {
   if {![file readable $::env($name)]} {
     fail "$name $::env($name) is not readable"
   }
@@ -37,7 +37,11 @@ foreach vt {RVT LVT SLVT} {
 foreach master $rf_masters {
   read_liberty $lib_dir/$master.lib
 }
-read_db $::env(ODB_FILE)
+# The routed block is read from its DEF by the same timer as sign-off's. The
+# router's own timer, on the database, put the port budgets of the outputs
+# behind u_iso_sync 48 ps tighter.
+read_lefs
+read_def $::env(DEF_FILE)
 
 # Constraints on the extracted layout
 # The SDC sets port loads, which are timed wrongly when they come after the
@@ -233,7 +237,7 @@ file mkdir [file dirname $table_file]
 set out [open $table_file.partial w]
 puts $out "# Worst slack by path class, mode $mode, corner $corner, in ps"
 puts $out "# Written by flow/timing_classes.tcl"
-puts $out "# layout $::env(ODB_FILE)"
+puts $out "# layout $::env(DEF_FILE)"
 puts $out "# parasitics $::env(SPEF_FILE), $unannotated drivers unannotated"
 puts $out "# constraints $::env(SDC_FILE)"
 puts $out "mode $mode"
