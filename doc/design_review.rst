@@ -159,8 +159,8 @@ Results are given in the runs record.
        under the bump grid is chosen for the drop and stated in the
        Integration notes. The drop is estimated at the floorplan.
      - The grid analysis on the placed design with the bump feeds and 1.25
-       times the estimated power (1.96% on VSS against 3%), and sign-off's
-       drop check on the routed design, fed at the bumps (1.67% on VSS
+       times the estimated power (2.01% on VSS against 3%), and sign-off's
+       drop check on the routed design, fed at the bumps (1.91% on VSS
        against 2.4%).
    * - 11
      - A core sized for 53% from the first synthesis misses the target.
@@ -172,8 +172,8 @@ Results are given in the runs record.
        and corrected at RTL freeze.
      - The floorplan check in CI after global placement
        (``tests/floorplan_check``), and the metrics check on the routed
-       design, where the core, sized from 1.165 times the synthesized area,
-       gives 52.4%.
+       design, where the core, sized from 1.158 times the synthesized area
+       and rounded to the nearest site step and row, gives 52.92%.
    * - 12
      - The goal of 2.0 cycles per record can never pass if the count takes
        in the pipeline fill or a chunk end that costs a beat of its own

@@ -47,9 +47,11 @@ Port timing
 -----------
 
 The budgets are taken from the mean arrival of the clock at the block's port
-registers, which are balanced to within 5% of the period of that mean. In the
-routed layout at seven lanes the mean is 322.5 ps and no port register is
-more than 15.0 ps from it (``make check-metrics``).
+registers, which are balanced to within 5% of the period (56 ps) of that
+mean. The figures of the release layout are in the runs record. The hand-off
+SDC files name, for each clock, the register nearest that mean as the
+reference pin of every port budget, so a chip-level tool needs no procedure
+of the project to read them.
 
 .. list-table::
    :header-rows: 1
@@ -96,24 +98,71 @@ Power domains
      - 0 V
      - the whole block
 
-The UPF (``upf/rba.upf``) declares both domains, their supplies, the power
-states of ``VDD_COL`` and the isolation that the block's own clamps provide.
-ASAP7 has no isolation or switch cells, and the chip must insert none on the
-block's boundary.
+The UPF declares both domains, their supplies, the power states of
+``VDD_COL`` and the isolation that the block's own clamps provide. ASAP7 has
+no isolation or switch cells, and the chip must insert none on the block's
+boundary. Two files are handed over. ``rba.upf`` is the intent of the RTL and
+names the switched lanes ``u_lane[3]`` to ``u_lane[6]`` and the clamp control
+``iso_en``, for RTL simulation and for a new synthesis. ``rba_netlist.upf``
+describes the flat routed netlist. It lists the region's cells by their
+netlist names and describes the clamps that the netlist already holds. The
+clamp enable reaches the clamps through buffers and inverters, so it has one
+isolation strategy for each net that drives a clamp's enable pin.
+
+Each clamp is one kit cell in the always-on area and gives the off value
+below while ``VDD_COL`` is off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals of a switched lane
+     - Off value
+     - Cell
+   * - ``in_lvl_ready``, ``in_val_ready``
+     - 0
+     - AND
+   * - ``out_value``, ``out_offset``, ``out_validity``
+     - 0
+     - AND
+   * - ``out_level`` bits [7:4]
+     - 1
+     - OR
+   * - ``out_level`` bits [3:0]
+     - 0
+     - AND
+   * - merge flags and ``scan_out``
+     - 0
+     - AND
+   * - idle flag
+     - 1
+     - OR
+
+A switched-off lane therefore reads as absent (``out_level`` = 8'hF0) on the
+west edge.
 
 The power manager drives ``col_iso`` and switches ``VDD_COL`` at its
-external regulator. Before it does, software must have committed a schema
-with no leaf on lanes 3 to 6 and left the block disabled and idle. Then:
+external regulator. ``col_iso`` closes the clamps directly and also passes a
+two-flop synchronizer on ``clk_core`` whose output holds the switched lanes
+in synchronous reset. Before power-down, software must have committed a
+schema with no leaf on lanes 3 to 6 and left the block disabled and idle.
+Then:
 
-#. Raise ``col_iso``.
-#. Wait at least four ``clk_core`` cycles, then remove ``VDD_COL``.
+#. Raise ``col_iso``. The clamps close at once, with or without
+   ``clk_core``.
+#. Two ``clk_core`` edges later the switched lanes are held in reset.
+#. At least four ``clk_core`` cycles after ``col_iso`` rose, remove
+   ``VDD_COL``.
 
 To power up:
 
 #. Restore ``VDD_COL`` with ``col_iso`` still high and ``clk_core``
-   running.
+   running. The region's flops come up unknown, are held in reset, and the
+   closed clamps keep the unknowns inside.
 #. Wait at least four ``clk_core`` cycles after ``VDD_COL`` is within its
-   limits, then lower ``col_iso``.
+   limits, so that every region flop has seen a reset edge, then lower
+   ``col_iso``.
+#. Two ``clk_core`` edges later the region leaves reset and the clamps
+   open.
 #. Software may then commit a schema that uses lanes 3 to 6.
 
 ``col_iso`` must not change while the block is enabled or while a switched
@@ -126,21 +175,19 @@ Bumps and power grid
 The chip's bumps sit on a 50 um grid, ``VDD`` and ``VSS`` alternating in both
 directions, with two sites in the north half of each block given to
 ``VDD_COL``. Each bump feeds the block's M9 straps under its 20 um pad. The
-die is 94.608 by 151.470 um (``build/flow/2_floorplan.rpt``). The block's
-offset under the grid was chosen for the drop and is fixed in the
-floorplan settings (``flow/setup.tcl``): the grid's sites fall at x = 15 and
-65 um and y = 0, 50, 100 and 150 um from the die's south-west corner, with
-``VSS`` at (15, 0). The two ``VDD_COL`` sites are (15, 100) and (65, 100),
-and the north half keeps one ``VDD`` and one ``VSS`` site. Every copy must be
-placed north up at that same offset, since the drop analysis holds only
-there.
+die is 94.176 by 150.660 um. The drop figures hold at one offset of the
+block under the grid, which is fixed in the floorplan settings
+(``flow/setup.tcl``). The grid's sites fall at x = 15 and 65 um and
+y = 0, 50, 100 and 150 um from the die's south-west corner, with ``VSS`` at
+(15, 0). The two ``VDD_COL`` sites are (15, 100) and (65, 100), and the north
+half keeps one ``VDD`` and one ``VSS`` site. Every copy must be placed north
+up at that same offset and phase.
 
 The block's static drop limit is 3% at 1.25 times the power of all seven
 lanes streaming, checked as 2.4% at the workload's power, from the bumps to the
 cells. The drop in the package and the chip up to the bumps adds to it and
 must be budgeted by the chip. The estimate on the placed design at this
-offset, at 1.25 times an estimated 27.6 mW (``make ir-estimate``,
-``build/flow/5_ir_estimate.rpt``), gives:
+offset, at 1.25 times an estimated 27.7 mW (``make ir-estimate``), gives:
 
 .. list-table::
    :header-rows: 1
@@ -149,16 +196,24 @@ offset, at 1.25 times an estimated 27.6 mW (``make ir-estimate``,
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.35%
+     - 1.24%
      - 3%
    * - ``VDD_COL``
-     - 1.90%
+     - 1.79%
      - 3%
    * - ``VSS``
-     - 1.96%
+     - 2.01%
      - 3%
 
-Sign-off's drop at the workload's power is given in the runs record.
+The same estimate was run at every other offset of the grid in 5 um steps,
+with either net on the corner site: 182 placements in which every net has a
+bump. The runs record "Drop estimate by bump-grid offset" gives each one.
+115 of them exceed 3%. The worst is an offset of (45, 0) um with ``VSS`` on
+the corner site, at 10.7%. The chip must therefore keep the offset and phase above. Another
+placement can be used only if the table shows it under 3% and the drop is
+analysed again there, since the bump feeds are part of the sign-off
+configuration. Sign-off's drop at the workload's power is given in the runs
+record.
 
 Pins
 ----
@@ -200,33 +255,77 @@ clocks, both resets, ``col_iso`` and the scan pins are on the east edge,
 Hand-off views
 --------------
 
-The Makefile builds these from the final routed design:
+``make handoff`` builds these from the final routed design into
+``build/handoff``, and ``make check-handoff`` reads each one back. Every
+read-back fails on the damaged copies in ``tests/cases``
+(``make check-handoff-cases``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 40 48
 
    * - View
-     - Contents
+     - Produced
+     - Read back
    * - GDS
-     - the merged layout
+     - the final DEF merged with the kit's cell layouts. The register files
+       stay empty cells, since the kit has no layout of them
+     - in KLayout: top cell ``rba``, die equal to the LEF size, no empty cell
+       but the register files, shapes on M1 to M9
    * - LEF
-     - the abstract, with pins, obstructions and the supply pins ``VDD``,
-       ``VDD_COL`` and ``VSS``
-   * - Liberty
-     - a timing model at the slow and fast corners
-   * - netlist
-     - the final Verilog netlist, with scan
-   * - SPEF
-     - the extracted parasitics
-   * - SDC
-     - constraints by mode: ``func``, ``coloff`` (``VDD_COL`` off, clamps
-       on) and ``shift`` (scan shift, both clocks at 10 ns)
+     - abstract of the final layout, with ``VDD``, ``VDD_COL`` and ``VSS`` as
+       separate supply pins on their M8 and M9 straps
+     - with the kit's LEFs in OpenROAD: every pin with its shapes by layer.
+       Fails on a missing supply pin, one without M8 or M9 shapes, shapes of
+       two supply pins touching, or pins that differ from the netlist's ports
+   * - Liberty, SS and FF
+     - timing model of the routed block, one session a corner, from the
+       ``func`` constraints without driving cells
+     - in the timing engine under a wrapper, every port's setup and hold slack
+       against flat timing of the routed block at the same corner
+   * - SDC, by mode
+     - the ``func``, ``coloff`` and ``shift`` constraints read on the routed
+       block and written out resolved: numbers and reference pins only
+     - plain ``read_sdc`` on the routed design: the same clocks, timed
+       endpoints and ports as the project's constraints, slacks within 1 ps
+   * - netlist, SPEF
+     - the final netlist with scan, and the extracted parasitics
+     - the netlist links with the LEF's ports, the SPEF covers every
+       connected driver
    * - UPF
-     - ``upf/rba.upf``
+     - ``rba.upf`` for the RTL, ``rba_netlist.upf`` written from the final
+       layout for the netlist
+     - every name resolves, in the RTL elaborated with its hierarchy or in
+       the netlist. Every clamp is in one strategy with its own enable net,
+       value and sense
+   * - pin order
+     - every port with its edge, order, layer and position
+     - every port once, lane ports west in the column-major order, each on
+       its LEF shape
 
-The RFs have typical-only timing views, so the arcs through them in the
-Liberty model are estimates. Whether the views come from a signed-off run is
-stated in the README.
+The Liberty model may be at most 2 ps more optimistic and 25 ps more
+pessimistic than flat timing at any port. Its clock-to-output arcs carry no
+OCV derate, while its setup and hold arcs do, so it matches flat timing only
+when the chip applies the same 5% cell and net derates to the block's arcs.
+It must be timed with propagated clocks, since it holds the tree's
+insertion delay. No boundary arc passes a register file. The RFs' own
+timing views are typical only, so every figure of paths through them is an
+estimate. The asynchronous pins (``rst_core_n``, ``presetn``, ``col_iso``)
+are not compared. The resolved SDC files were read back only in OpenROAD,
+and neither UPF has been read by a synthesis, layout or simulation tool's
+UPF reader.
+
+Acceptance results
+------------------
+
+Two results of the release layout are recorded in the runs record with
+their counts. LVS of the final GDS keeps ``VDD`` and ``VDD_COL`` apart:
+sign-off's lvs traces the metal to every cell pin, and the rail check
+(``make check-rails``) finds every region cell on ``VDD_COL`` and every
+clamp on ``VDD``. The four-state simulation of the final netlist
+(``make check-isolation``) forces the region's outputs unknown with the
+clamps closed, once with ``clk_core`` running and once stopped, and no block
+output or always-on flop goes unknown.
 
 Scan
 ----

@@ -38,8 +38,7 @@ Units
      - Job
    * - ``rba_lvl_ingress``
      - ``clk_core``, lane
-     - port register and skid, packs level pairs into RF words, writes the
-       level RF
+     - port register, packs level pairs into RF words, writes the level RF
    * - ``rba_lvl_queue``
      - ``clk_core``, lane
      - level RF (``fakeregfile_32x46``), pointers, read prefetch, head pair
@@ -88,8 +87,9 @@ Data flow through a lane
 ------------------------
 
 **Ingress and packing.** A level beat carries two pairs. The port register
-takes it when ``in_lvl_ready`` and ``in_lvl_valid`` are both high, with a
-skid register behind it so that the ready can stay a plain register.
+takes it when ``in_lvl_ready`` and ``in_lvl_valid`` are both high. The
+packer never stalls, so the ready is a plain register that leaves room in
+the queue for the beats already accepted, and no skid register is needed.
 Empty slots (rep 15) are dropped here. The packer collects pairs into a
 46-bit word of four pairs (32 bits), a fill mask (4), a record-start flag per
 pair (rep 0) and a value-present flag per pair (def at least ``D``, never
@@ -220,38 +220,50 @@ Latency
 -------
 
 With empty queues a level entry takes the following path. Edges are counted
-from the ``clk_core`` edge at which the entry is accepted.
+from the ``clk_core`` edge at which the entry is accepted, up to the edge at
+which its beat is taken.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Stage
+     - Register
    * - 0
      - accepted into the port register
+     - port register
    * - 1
-     - placed in the packing word, flags computed
+     - pairs and their flags written into the open word of the level RF
+     - level RF word
    * - 2
-     - word written into the level RF
+     - word closed, write pointer advanced
+     - write pointer
    * - 3
-     - RF read started, one cycle after the write
+     - RF read into its output register, which is the prefetch
+     - RF output register
    * - 4
-     - read word in the prefetch register
-   * - 5
      - head register and its flags presented to the merge
-   * - 6
+     - head register, head flags
+   * - 5
      - merge decision loads the output slot, ``out_valid`` rises
-   * - 7
+     - output slot
+   * - 6
      - beat taken with ``out_ready`` high
+     -
 
-That is seven cycles against the limit of nine. When a sender fills a word
-over two back-to-back beats, the first pairs wait a cycle for the word to
-fill, which gives eight. The value of a defined entry goes through the port
-register, the value RF and the prefetch in four edges, so it is at the front
-before its level entry reaches the head and never sets the latency. The
-bench at seven lanes (``test=workload``, ``build/bench7``) measures
-``bench_latency_cycles`` = 6, from the last lane's first accepted entry to
-the first beat taken.
+That is six cycles against the limit of nine. A beat carries at most two
+pairs, so the word closes one cycle after its first write, either because
+that cycle brings no pair or because a second two-pair beat fills it. When
+beats carry one pair each and arrive back to back, the word stays open until
+its fourth pair and the first entry waits two more cycles, which gives
+eight. The value of a defined entry is written into the value RF at edge 1,
+read at edge 2 and held in the prefetch at edge 3, so it is at the front
+before its level entry reaches the head. A value that arrives after its
+entry leaves five edges after it is accepted. The bench at seven lanes
+(``test=workload``) measures ``bench_latency_cycles`` = 6, from the last
+lane's first accepted entry to the first beat taken. Its beats carry two
+pairs, so it measures the six-cycle path; the eight-cycle case of one-pair
+beats is not measured by any bench run.
 
 Throughput
 ----------
@@ -649,14 +661,21 @@ Floorplan
 
 The die is a rectangle 1.6 times as tall as it is wide, north up. The 53%
 utilization (cells, taps and macros over the core) is the target for the
-routed design. Synthesis underestimates the final area, because scan flops,
-port buffers, taps, hold buffers at the RF inputs and repair come later, so
-the core is sized from the projected final cell area, 1.165 times the
-synthesized area with scan flops, plus the RFs. The factor is
-``area_growth`` in ``flow/setup.tcl``, which gives the reason. The plan's
-first guess of 1.25 left the first routed run at 50.8%, and 1.165 lands the
-routed design nearest 53%. The sizes at seven lanes are under Sizes and
-margins.
+routed design, and it may not fall below 52.9%. Synthesis underestimates the
+final area, because scan flops, port buffers, taps, hold buffers at the RF
+inputs and repair come later, so the core is sized from the projected final
+cell area plus the RFs. The projection is ``area_growth`` times the
+synthesized area with scan flops. The routed design of commit ``bee3c78``
+had 4,277.0 um2 of cells and taps against 3,692.6 um2 synthesized, so the
+factor is 1.158.
+
+The die's width is solved from the core area, the 2.16 um core margin and
+the 1.6:1 aspect ratio, and rounded to the nearest 0.432 um step, which is
+both a site and an M5 track pitch. Its height is then the whole number of
+0.27 um rows nearest to 1.6 times the width. Rounding both up, as the first
+floorplans did, left the routed design at 52.4%. Rounding the width down put
+it at 53.9%, with 65 um2 more cells after the tree and repair than at the
+nearest step. The sizes at seven lanes are under Sizes and margins.
 
 **Pins.** Every lane port is on the long west edge, in the neighbouring
 decoder's column-major order. Lane 0 is at the south. Each lane's ports are
@@ -667,7 +686,7 @@ the last always-on lane, and lane 3. Pins alternate between M4 and M6.
 east edge.
 
 **Lane bands.** Each lane takes a band of the core height divided by
-``LANES``, 21.02 um at seven lanes. Its ingress, output and offset logic lies
+``LANES``, 20.91 um at seven lanes. Its ingress, output and offset logic lies
 in the western part of the band, behind its pins.
 
 **RFs.** All RF pins are on the macro's west edge (M4), so every RF is placed
@@ -688,27 +707,45 @@ orientation):
      - x (um)
      - Lanes
    * - level RFs
-     - 23.760
+     - 23.328
      - 0 to 6, R0 and MX alternating
    * - value RFs 0
-     - 37.152
+     - 36.720
      - 0 and 4
    * - value RFs 1
-     - 52.704
+     - 52.272
      - 1, 3 and 6
    * - value RFs 2
-     - 68.256
+     - 67.824
      - 2 and 5
 
 Every value RF is in R0. Signals cross the RFs on M5 to M7, since the RFs
 block only M1 to M4.
 
 **Region.** ``PD_COL`` covers the bands and RFs of lanes 3 to ``LANES - 1``,
-lanes 3 to 6 at seven lanes. It leaves out an always-on strip 4.32 um wide
+lanes 3 to 6 at seven lanes. It leaves out an always-on strip 5.184 um wide
 along the west edge, for the switched lanes' port buffers and output clamps,
-and the east column. Its south edge is the band boundary below lane 3, with
-the merge-flag clamps just south of it. At seven lanes the region runs from
-(6.480, 65.340) to (78.192, 149.310) um (``build/flow/2_floorplan.rpt``).
+and the east column. The strip's width comes from the power grid. The
+always-on M9 ``VDD`` strap nearest the west edge lies at 5.30 to 6.22 um,
+and with the region's edge at 6.48 um the grid generator cut it at the
+region and filled the strip with two straps 0.52 um apart, which breaks the
+M9 spacing rule. Two more sites keep that strap clear of the region. The
+region's south edge is the band boundary below lane 3, with the merge-flag
+clamps just south of it. At seven lanes the region runs from (7.344, 64.800)
+to (77.760, 148.500) um (``build/flow/2_floorplan.rpt``).
+
+**Density.** The region holds four lanes and eight RFs in 5,894 um2, and
+the always-on area holds three lanes, the merge and the configuration
+column in 7,256 um2. On the routed layout (``make check-metrics``) the
+region is at 57.0% and the always-on area at 49.6%, 7.4 points apart, so
+the floorplan was not rebalanced. The lane bands run from 41.5% (lane 0) to
+59.9% (lane 1). The placement density map (``doc/density.png``) shows the
+emptiest tiles in the south-east corner, east of the third value RF column
+below lane 2's value RF, and at the north end of the configuration column.
+The congestion map of the placed design (``doc/congestion.png``, global
+routing over the RF blockages) is highest just west of the level RF column,
+where every lane's RF pins are reached, and global routing ends without
+overflow.
 
 **Merge and configuration.** ``u_merge`` sits just south of the region at the
 middle of the west side, which keeps the legs of the merge loop near 51 and
@@ -728,12 +765,15 @@ whole block's current, so it gets at least as much M8 and M9 width as
 
 The chip's bumps sit on a 50 um grid, ``VDD`` and ``VSS`` alternating in
 both directions, and the package gives two sites of the block's north half to
-``VDD_COL``. The die of 94.608 by 151.470 um sees eight sites. If both
+``VDD_COL``. The die of 94.176 by 150.660 um sees eight sites. If both
 north-half sites were ``VDD_COL``, the north half would have no ``VSS`` feed
 at all. The block's offset under the grid is therefore a floorplan choice,
 made for the drop, and the script prefers an offset that leaves a ``VDD``
 and a ``VSS`` site in the north half as well. At seven lanes the sweep of
-``make ir-estimate`` chose the offset that ``flow/setup.tcl`` now fixes. The
+``make ir-estimate`` on the first floorplan chose the offset that
+``flow/setup.tcl`` now fixes. On the current die the sweep ranks it third,
+0.34 mV behind an offset of (25, 0) um with ``VDD`` at the corner site,
+and the offset was kept, since the bump grid is the chip's. The
 sites fall at x = 15 and 65 um and y = 0, 50, 100 and 150 um from the die's
 south-west corner, with ``VSS`` at (15, 0) and the ``VDD_COL`` sites at
 (15, 100) and (65, 100), so the north half keeps a ``VDD`` site at (15, 150)
@@ -775,7 +815,7 @@ estimate.
 The drop is first estimated on the placed design with the bump feeds and
 1.25 times the estimated power, before any routing. At seven lanes
 (``make ir-estimate``, ``build/flow/5_ir_estimate.rpt``) the power at TT
-with an input activity of 0.1 is 27.6 mW, analysed as 34.5 mW:
+with an input activity of 0.1 is 27.7 mW, analysed as 34.6 mW:
 
 .. list-table::
    :header-rows: 1
@@ -785,16 +825,16 @@ with an input activity of 0.1 is 27.6 mW, analysed as 34.5 mW:
      - Worst drop at 1.25 times
      - Limit
    * - ``VDD``
-     - 5.7 cells, 7.2 RFs
-     - 9.43 mV, 1.35%
+     - 5.8 cells, 7.2 RFs
+     - 8.69 mV, 1.24%
      - 3%
    * - ``VDD_COL``
      - 5.1 cells, 9.6 RFs
-     - 13.30 mV, 1.90%
+     - 12.53 mV, 1.79%
      - 3%
    * - ``VSS``
      - all
-     - 13.74 mV, 1.96%
+     - 14.08 mV, 2.01%
      - 3%
 
 The cell power from the workload's activity and sign-off's drop at the
@@ -827,9 +867,9 @@ The ``clk_core`` tree has one branch for the region, rooted just outside it
 on ``VDD``, so that no always-on flop is clocked through a ``VDD_COL``
 buffer. The port budgets are taken from the mean clock arrival, so the
 registers on lane ports are balanced to within 5% of the period (56 ps) of
-that mean. On the routed layout at seven lanes (``make check-metrics`` on
-``build/flow/6_final.def``) the 1,338 port registers have a mean arrival of
-322.5 ps and none is more than 15.0 ps from it. The RF clock pins hang on
+that mean. On the routed layout of commit ``20bc542``, sign-off's clocks
+check gives the 1,353 ``clk_core`` port registers in func at SS a mean
+arrival of 315.5 ps, and none is more than 10.7 ps from it. The RF clock pins hang on
 the same tree as the registers that drive and take their data. The ``pclk``
 tree serves the east column only.
 
@@ -909,23 +949,29 @@ design):
    * - Figure
      - Value
    * - synthesized cells, scan flops counted
-     - 3,693 um2
-   * - projected cells, 1.165 times
-     - 4,302 um2
+     - 3,692.6 um2
+   * - projected cells, 1.158 times
+     - 4,276.0 um2
    * - RFs
-     - 2,681 um2
+     - 2,681.3 um2
+   * - projected utilization
+     - 52.91%
    * - core
-     - 90.29 x 147.15 um, 13,286 um2
+     - 89.86 x 146.34 um, 13,150 um2
    * - die
-     - 94.608 x 151.470 um, aspect 1.6010
+     - 94.176 x 150.660 um, 14,189 um2, aspect 1.5998
    * - band
-     - 21.02 um
+     - 20.91 um
+   * - configuration column
+     - 14.256 um
+   * - routed cells, taps and RFs
+     - 6,959.2 um2
    * - routed utilization
-     - 52.4%
+     - 52.92%
 
 The RFs take about 20% of the core.
 
-**Bands.** 147.15 um over seven lanes gives 21.02 um bands. A level RF
+**Bands.** 146.34 um over seven lanes gives 20.91 um bands. A level RF
 leaves about 4.2 um between itself and its neighbours in the column, and a
 value RF, at 33.6 um, spans 1.6 bands and needs the three columns described
 under Floorplan.

@@ -3,9 +3,10 @@ Runs
 
 One row for each run of the flow that decided something. Figures are the
 reports' own, setup at SS and hold at FF in the worst mode, unless a
-column says otherwise. RTL freeze: commit ``fd462a7``. Each
-record below the table gives the report lines, the cause and what
-followed.
+column says otherwise. Cell area is the standard cells' area without the
+RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
+commit ``fd462a7``. Each record below the table gives the report lines, the
+cause and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +20,7 @@ followed.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Utilization
      - Record
    * - Synthesis, six lanes
      - ``1ce7a52``
@@ -28,7 +30,8 @@ followed.
      - n/a
      - n/a
      - n/a
-     - 4,968 with RFs
+     - n/a
+     - n/a
      - 01_first_synthesis
    * - Placement, seven lanes
      - ``5be57ec``
@@ -38,7 +41,8 @@ followed.
      - +17.0
      - 0
      - n/a
-     - 3,833 movable, 48.9% utilization
+     - 3,833
+     - 48.9%
      - 02_first_placement
    * - First routed design
      - ``48432d2``
@@ -48,7 +52,8 @@ followed.
      - +6.2
      - 0
      - 2 (M9 supply spacing)
-     - 52.9% utilization
+     - n/a
+     - 52.9%
      - 03_first_routed
    * - First whole sign-off
      - ``7f054ef``
@@ -58,7 +63,8 @@ followed.
      - +4.9
      - 0
      - 0 judged
-     - 4,130 cells, 52.9%
+     - 4,130
+     - 52.9%
      - 03_first_routed
    * - Second whole sign-off
      - ``bee3c78``
@@ -68,8 +74,42 @@ followed.
      - +4.6
      - 0
      - 0 judged
-     - 4,128 cells, 52.4%
+     - 4,128
+     - 52.4%
      - 04_signoff
+   * - Outline at 53%
+     - ``694007b``
+     - SIGNOFF PASS
+     - +165.1
+     - 0
+     - +6.5
+     - 0
+     - 0 judged, 1 M9.S.8 of stock
+     - 4,130
+     - 52.92%
+     - 05_closure
+   * - M8 supply pins
+     - ``27bc0b8``
+     - SIGNOFF PASS
+     - +165.1
+     - 0
+     - +6.0
+     - 0
+     - 0 judged, 2 M8.S.8 of stock
+     - 4,130
+     - 52.92%
+     - 05_closure
+   * - Closure at the outline
+     - ``20bc542``
+     - SIGNOFF PASS
+     - +165.1
+     - 0
+     - +6.5
+     - 0
+     - 0 judged, no M8 or M9 marker
+     - 4,130
+     - 52.92%
+     - 05_closure
 
 Records:
 
@@ -79,3 +119,5 @@ Records:
    02_first_placement
    03_first_routed
    04_signoff
+   05_closure
+   bump_sweep

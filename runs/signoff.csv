@@ -2,17 +2,17 @@ name,figure,value
 rba,bench_latency_cycles,6
 rba,bench_workload_cycles,3998
 rba,bench_workload_records,1999
-rba,cell_area_um2,4128.11
-rba,core_area_um2,13285.9
+rba,cell_area_um2,4129.51
+rba,core_area_um2,13149.5
 rba,cycles_per_record,2
-rba,die_area_um2,14330.3
+rba,die_area_um2,14188.6
 rba,excepted_endpoints,20600
 rba,exceptions,14
-rba,hold_slack_ns,0.004589
+rba,hold_slack_ns,0.006453
 rba,max_delays_ns,11.111
 rba,period_ns,1.111
-rba,power_mw,26.2025
-rba,setup_slack_ns,0.188299
+rba,power_mw,26.1798
+rba,setup_slack_ns,0.16513
 rba,synth_cells,22447
 rba,timed_endpoints,49268
-rba,wire_length_um,191998
+rba,wire_length_um,176000
