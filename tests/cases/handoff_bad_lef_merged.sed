@@ -1,2 +1,2 @@
-# A VDD_COL strap on M9 stretched south onto the VDD strap below it
-/^  PIN VDD_COL$/,/^  END VDD_COL$/s/RECT  73.7 65.34 74.62 149.319/RECT  73.7 60.0 74.62 149.319/
+# Every VDD_COL shape stretched south to the core's edge, onto the VDD straps
+/^  PIN VDD_COL$/,/^  END VDD_COL$/s/^\(        RECT  [0-9.]*\) [0-9.]* /\1 2.16 /
