@@ -192,4 +192,5 @@ check-handoff-cases:
 	    echo "$$name fails as it should:"; grep -m1 "^handoff $$view: FAIL $$kind:" $$folder/make.log | sed 's/^/    /'; \
 	  done; \
 	  if [ $$good -ne 0 ]; then echo "handoff: the good set in $(HANDOFF_DIR) fails, log $(HANDOFF_CASE_DIR)/good.log"; status=1; fi; \
+	  if [ $$status -eq 0 ]; then echo "handoff: the good set passes, $$(echo $$cases | wc -w) bad cases fail"; fi; \
 	  exit $$status

@@ -114,6 +114,12 @@ M8 straps are drawn as before and added to the pins by script.
      - 0
      - 0
 
+The sample of ``694007b`` and later also shows 33 GATE.S.1 markers, a
+rule that sign-off counts among the stock blocks' and does not judge. All
+three sites lie at the west edge of an ``AO332x1`` cell with a filler
+beside it, at (44.55, 148.23), (82.89, 63.99) and (83.32, 65.34) um. They
+come from the kit's cells as placed, not from the grid, and were left.
+
 Sign-off's DRC runs on 36 of the die's 160 windows, so a sample without a
 marker does not prove the whole die clean. Two further draws of the final
 layout (``--only drc --seed 2`` and ``--seed 3``) are recorded below.

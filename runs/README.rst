@@ -110,6 +110,17 @@ cause and what followed.
      - 4,130
      - 52.92%
      - 05_closure
+   * - Release 1.0, clean checkout
+     - ``081f532``
+     - SIGNOFF PASS with the release bars
+     - +165.1
+     - 0
+     - +6.5
+     - 0
+     - 0 judged
+     - 4,130
+     - 52.92%
+     - 06_release
 
 Records:
 
@@ -120,4 +131,5 @@ Records:
    03_first_routed
    04_signoff
    05_closure
+   06_release
    bump_sweep
