@@ -980,9 +980,10 @@ Limits and checks
 -----------------
 
 The locked limits hold the clock periods and uncertainty by mode, the port
-budgets, a ceiling of 100,000 cells, the drop limit of 2.4%, the routing
-layers (signals up to M7, power up to M9), the RF power and two goals from
-the testbench:
+budgets, a ceiling of 50,000 cells (about twice the 22,447 synthesized at
+seven lanes), the drop limit of 2.4%, the routing layers (signals up to M7,
+power up to M9), the RF power, two goals from the testbench and one for the
+outline:
 
 .. list-table::
    :header-rows: 1
@@ -999,9 +1000,14 @@ the testbench:
      - at most 2.0
      - ``test=workload``
      - 3,998 / 1,999 = 2.0
+   * - ``die_area_um2``
+     - at most 14,200
+     - the routed layout
+     - 14,189
 
-The project's own scripts measure utilization, aspect ratio, pin order, the
-SLVT share (at most 25% of cells), port-register skew, the rail of each
-region cell and clamp, the four-state isolation simulation and the scan
-shift. The Design review lists which run covers each finding, and the runs
+The project's own scripts measure utilization (52.9% to 54% once routed),
+aspect ratio, pin order, the SLVT share (at most 25% of cells),
+port-register skew, the rail of each region cell and clamp, the four-state
+isolation simulation and the scan shift, and read back every hand-off
+view. The Design review lists which run covers each finding, and the runs
 record gives every result.
