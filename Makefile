@@ -12,6 +12,7 @@ include checks/timing.mk
 include flow/flow.mk
 include checks/handoff.mk
 include tools/bench.mk
+include eco/eco1.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64

@@ -1,0 +1,44 @@
+# ECO 1 of release 1.0: LANE_CFG reads 0 while CFG_VALID reads 0
+#
+# The 1.0 sources, scripts and routed database stay as they are. The patch
+# is applied to a copy of the sources under build/eco1/src, the copy is
+# synthesized as 1.0 was, and the ECO stage edits 1.0's routed database.
+
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_FLOW := $(ECO1_DIR)/flow
+ECO1_SYN := $(ECO1_DIR)/syn
+BASE_FLOW := $(BUILD)/flow
+
+# Everything the patch may touch is copied. The list is read here, since
+# the synthesis rules are called with RTL_FILES naming the copy.
+ECO1_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO1_COPIED := design.json $(ECO1_BASE_RTL) $(wildcard tb/*) $(wildcard models/*.v)
+ECO1_RTL_FILES := $(ECO1_BASE_RTL:%=$(ECO1_SRC)/%)
+
+.PHONY: eco1-src eco1-synth eco1 eco1-final
+
+eco1-src: $(ECO1_DIR)/design.json
+eco1-synth: $(ECO1_SYN)/rba.v
+
+# Patched copy of the sources, and a design description that names it
+$(ECO1_DIR)/src.md5: $(ECO1_COPIED) $(ECO1_PATCH) eco/design_json.py FORCE
+	$(write_stamp)
+
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/src.md5
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
+	python3 eco/design_json.py design.json $(ECO1_SRC) $@
+
+# Synthesis of the patched RTL, with the script and settings of 1.0
+$(ECO1_SYN)/rba.md5: $(ECO1_DIR)/design.json tools/synth.tcl \
+  constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
+	$(write_stamp)
+
+$(ECO1_SYN)/rba.v: $(ECO1_SYN)/rba.md5
+	@rm -rf $@ $(ECO1_SYN)/rba_stages
+	$(SYNTH) tools/synth.tcl $(ECO1_SYN) $(LANES) $(THREADS) $(ECO1_RTL_FILES) > $(ECO1_SYN)/rba_synth.log 2>&1 \
+	  || { tail -20 $(ECO1_SYN)/rba_synth.log; exit 1; }
+	@cat $(ECO1_SYN)/rba_cells.rpt

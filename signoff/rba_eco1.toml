@@ -1,0 +1,16 @@
+# Sign-off of ECO 1 on release 1.0: LANE_CFG reads 0 while CFG_VALID reads 0.
+# The limits and the shared settings are 1.0's. The RTL and bench are the
+# patched copy, and the layout is 1.0's routed database after the ECO stage.
+include = ["signoff/rba.limits.toml", "signoff/rba_common.toml"]
+design = "build/eco1/design.json"
+patience = 3.0
+
+[files]
+synth = "build/eco1/syn/rba.v"
+def = "build/eco1/flow/6_final.def"
+gds = "build/eco1/flow/6_final.gds"
+
+# Everything but the patched logic stays as 1.0 routed it
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
