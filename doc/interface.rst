@@ -372,12 +372,45 @@ return the register in the access phase. Addresses are byte addresses.
      - node ``n`` < 32: [4:0] ``PARENT``, [6:5] ``REP`` (0 required,
        1 optional, 2 repeated, 3 reserved), [7] ``LEAF``, [10:8] ``LANE``
 
-Unused bits read 0. The reset value of every register is 0.
+Unused bits read 0. The reset value of every register is 0, and no read
+returns an unknown bit once ``presetn`` has ended.
+
 ``LANE_CFG`` shows the settings that the walker last produced for a
-successful ``COMMIT``. It keeps them through ``presetn`` and reads an unknown
-value before the first successful ``COMMIT``. After a ``presetn`` that
-abandons a transfer it can show settings that the core does not hold, so
-software commits again after such a reset.
+successful ``COMMIT``, but reads 0 whenever ``CFG_VALID`` reads 0. The
+settings themselves are held through ``presetn`` and have no reset value, so
+the rule decides what software sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``CFG_VALID``
+     - ``LANE_CFG``
+   * - after reset, before the first successful ``COMMIT``
+     - 0
+     - 0
+   * - while a ``COMMIT`` is processed (walker or transfer running)
+     - 0
+     - 0
+   * - after a successful ``COMMIT``
+     - 1
+     - the new settings
+   * - after a rejected ``COMMIT``
+     - as before the ``COMMIT``
+     - the settings of the last successful ``COMMIT`` if ``CFG_VALID`` is 1,
+       else 0
+   * - after ``rst_core_n`` alone, until the next successful ``COMMIT``
+     - 0
+     - 0
+   * - after ``presetn`` alone
+     - 1 if the core held a valid configuration
+     - the settings of the last successful ``COMMIT`` if ``CFG_VALID`` is 1,
+       else 0
+
+A read in the first ``pclk`` cycles after ``CFG_VALID`` changes follows the
+value that ``STATUS`` would return in the same access. After a ``presetn``
+that abandons a transfer, ``LANE_CFG`` can show settings that the core does
+not hold, so software commits again after such a reset.
 
 ``ERR_CAUSE`` is 0 after a successful ``COMMIT``. ``ACTIVE`` crosses into
 ``pclk`` bit by bit, so a read in the few ``pclk`` cycles after the mask
