@@ -13,6 +13,8 @@ include flow/flow.mk
 include checks/handoff.mk
 include tools/bench.mk
 include eco/eco1.mk
+-include eco/eco1_layout.mk
+-include eco/eco1_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
@@ -21,7 +23,7 @@ RF_VIEWS := $(RF_MACROS:%=$(BUILD)/views/%.lib)
 $(BUILD)/views/%.lib: scripts/rf_views.py
 	python3 scripts/rf_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
-.PHONY: all views signoff signoff-function signoff-early own-checks
+.PHONY: all views signoff signoff-rba signoff-function signoff-early own-checks
 all: final
 
 views: $(RF_VIEWS)
@@ -34,12 +36,21 @@ signoff-function:
 signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba.toml --early $(BUILD)/flow/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: the flow to GDS, the sign-off
-# command, then the project's own checks of the final layout. The verdict
-# is the command's; an own check that fails fails the target too.
+# Whole sign-off from a clean checkout: for each release, the flow to GDS,
+# the sign-off command, then the project's own checks of the final layout.
+# The verdicts are the command's; an own check that fails fails the target
+# too. Release 1.0 is built first, since ECO 1 starts from its routed
+# database.
 SIGNOFF_THREADS ?= 8
 
-signoff: final $(RF_VIEWS)
+signoff: $(RF_VIEWS)
+	$(MAKE) final
+	status=0; \
+	  $(MAKE) signoff-rba || status=1; \
+	  $(MAKE) signoff-eco1 || status=1; \
+	  exit $$status
+
+signoff-rba: final $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rba; \
 	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
 

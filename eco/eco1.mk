@@ -42,3 +42,32 @@ $(ECO1_SYN)/rba.v: $(ECO1_SYN)/rba.md5
 	$(SYNTH) tools/synth.tcl $(ECO1_SYN) $(LANES) $(THREADS) $(ECO1_RTL_FILES) > $(ECO1_SYN)/rba_synth.log 2>&1 \
 	  || { tail -20 $(ECO1_SYN)/rba_synth.log; exit 1; }
 	@cat $(ECO1_SYN)/rba_cells.rpt
+
+# Equivalence of the patched netlists with the patched RTL, by the rules of
+# 1.0 with the copy's sources and stages
+eco1-eq-synth eco1-eq-final: SYN_DIR := $(ECO1_SYN)
+eco1-eq-synth eco1-eq-final: RTL_FILES := $(ECO1_RTL_FILES)
+eco1-eq-synth eco1-eq-final: EQ_DIR := $(ECO1_DIR)/eq
+
+.PHONY: eco1-eq-synth eco1-eq-final eco1-own-checks signoff-eco1 signoff-eco1-function
+
+eco1-eq-synth: $(ECO1_SYN)/rba.v
+	$(call equivalence,synth,$<)
+
+eco1-eq-final: $(ECO1_FLOW)/6_final.v $(ECO1_SYN)/rba.v
+	$(call equivalence,final,$<)
+
+# Own checks of the ECO's final layout: those of 1.0 and the APB read check
+eco1-own-checks:
+	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(ECO1_FLOW)/6_final.v CHECK_DIR=$(ECO1_DIR)/checks
+	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(ECO1_FLOW)/6_final.def \
+	  LAYOUT_GDS=$(ECO1_FLOW)/6_final.gds PHYS_DIR=$(ECO1_DIR)/phys
+
+# Sign-off of the patched RTL and bench, and of the whole ECO
+signoff-eco1-function: $(ECO1_DIR)/design.json
+	$(SIGNOFF) run signoff/rba_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(ECO1_DIR)/signoff/function
+
+signoff-eco1: eco1-final $(RF_VIEWS)
+	$(SIGNOFF) run signoff/rba_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_DIR)/signoff/rba_eco1; \
+	  status=$$?; $(MAKE) eco1-own-checks || status=1; exit $$status
