@@ -31,8 +31,8 @@ define gate_check
 	  test $$status -eq 0 && grep -q ': PASS' $(CHECK_DIR)/$(1)/sim.log
 endef
 
-.PHONY: check-gates check-scan check-reset-x check-isolation \
-  check-gates-cases check-scan-cases check-reset-x-cases check-isolation-cases
+.PHONY: check-gates check-scan check-reset-x check-apb-x check-isolation \
+  check-gates-cases check-scan-cases check-reset-x-cases check-apb-x-cases check-isolation-cases
 
 check-gates: check-scan check-reset-x check-isolation
 
@@ -41,6 +41,11 @@ check-scan:
 
 check-reset-x:
 	$(call gate_check,reset_x,reset_xcheck_tb,)
+
+# Register reads from X and after each reset alone. It belongs to ECO 1, so
+# release 1.0's check-gates leaves it out.
+check-apb-x:
+	$(call gate_check,apb_x,apb_xcheck_tb,)
 
 # Flops start from random values, so that an unknown can only come from the
 # region. The reset check covers the start from X.
@@ -57,10 +62,12 @@ check-scan-cases: CASE_PREFIX = scan
 check-scan-cases: CASE_MESSAGE = scan shift:
 check-reset-x-cases: CASE_PREFIX = reset_x
 check-reset-x-cases: CASE_MESSAGE = reset check:
+check-apb-x-cases: CASE_PREFIX = apb_x
+check-apb-x-cases: CASE_MESSAGE = apb read check:
 check-isolation-cases: CASE_PREFIX = isolation
 check-isolation-cases: CASE_MESSAGE = isolation:
 
-check-scan-cases check-reset-x-cases check-isolation-cases:
+check-scan-cases check-reset-x-cases check-apb-x-cases check-isolation-cases:
 	@test -f $(CHECK_NETLIST) || { echo "$@: no netlist $(CHECK_NETLIST)"; exit 1; }
 	@cases=$$(ls tests/cases/$(CASE_PREFIX)_bad_*.sed tests/cases/$(CASE_PREFIX)_bad_*.py 2>/dev/null); \
 	test -n "$$cases" || { echo "$@: no cases"; exit 1; }; \
