@@ -64,7 +64,8 @@
       "+test=flush",
       "+test=stall",
       "+test=reset",
-      "+test=iso"
+      "+test=iso",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -145,6 +145,15 @@ module rba_tb;
     longint first_level_cycle[LANES];
     longint first_value_cycle[LANES];
 
+    // Latency of each entry, from the edge that accepts its level beat
+    bit     latency_watch;
+    longint accepted_cycles[LANES][256];
+    int     accepted_count[LANES];
+    int     measured_count[LANES];
+    int     latency_first;
+    int     latency_worst;
+    int     latency_count;
+
     // Shape of each beat: {out_end, lanes present}
     bit [LANES:0] beat_shapes[$];
 
@@ -332,6 +341,7 @@ module rba_tb;
                 rebuild[lane].check_pin(lane, seen_beat.level[lane], seen_beat.validity[lane], seen_beat.offset[lane]);
             end
         end
+        if (latency_watch) measure_latency();
 
         // Rebuild
         shape = {seen_beat.last, LANES'(0)};
@@ -356,6 +366,32 @@ module rba_tb;
         end
     endfunction
 
+    function automatic void note_accepted(int lane);
+        if (accepted_count[lane] - measured_count[lane] == 256) fail($sformatf("lane %0d: more than 256 entries in flight", lane));
+        accepted_cycles[lane][accepted_count[lane] % 256] = cycle;
+        accepted_count[lane]++;
+    endfunction
+
+    function automatic void measure_latency();
+        int latency;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (!seen_beat.present(lane)) continue;
+            if (measured_count[lane] == accepted_count[lane]) begin
+                fail($sformatf("lane %0d: an entry came out that was never accepted", lane));
+                continue;
+            end
+            latency = int'(cycle - accepted_cycles[lane][measured_count[lane] % 256]);
+            measured_count[lane]++;
+            if (latency > latency_worst) latency_worst = latency;
+            if (beats_taken == 0 && latency > latency_first) latency_first = latency;
+            latency_count++;
+            if (latency > 9) begin
+                fail($sformatf("lane %0d: beat %0d taken %0d edges after its entry was accepted, the limit is nine",
+                               lane, beats_taken, latency));
+            end
+        end
+    endfunction
+
     // While the output buffer is empty and the model has a beat due, one must come
     function automatic void check_progress();
         if (progress_check && out_valid === 1'b0 && model.ready()) waiting_cycles++;
@@ -374,6 +410,10 @@ module rba_tb;
                 if (judging) begin
                     model.lanes[lane].push_pair(word[7:0]);
                     model.lanes[lane].push_pair(word[15:8]);
+                end
+                if (latency_watch) begin
+                    if (word[7:4] < REP_CHUNK_END) note_accepted(lane);
+                    if (word[15:12] < REP_CHUNK_END) note_accepted(lane);
                 end
                 if (first_level_cycle[lane] < 0) first_level_cycle[lane] = cycle;
             end
@@ -897,6 +937,87 @@ module rba_tb;
             if (records != 2000 - 1) fail($sformatf("workload: %0d records ended, expected %0d", ends_taken, 2000));
             if (cycles > 2 * records) fail($sformatf("workload: %0d cycles for %0d records, more than two a record", cycles, records));
             if (latency > 9 || latency < 1) fail($sformatf("workload: latency %0d cycles, the limit is nine", latency));
+            disable_core();
+        endtask
+
+        // One entry a beat, the other pair an empty slot. Odd lanes carry the entry in pair 1.
+        function void send_single(int lane, bit [7:0] pair);
+            bit [7:0] empty;
+            empty = {4'(REP_EMPTY), 4'(content_random.below(16))};
+            if (lane % 2 == 0) begin
+                source[lane].add_pair(pair);
+                source[lane].add_pair(empty);
+            end else begin
+                source[lane].add_pair(empty);
+                source[lane].add_pair(pair);
+            end
+        endfunction
+
+        // One-pair beats back to back into empty queues
+        task run_latency();
+            schema tree;
+            int kinds[$];
+            record made;
+            int entries;
+            int waited;
+
+            tree = new();
+            kinds = '{NODE_REPEATED};
+            for (int lane = 0; lane < LANES; lane++) void'(tree.add_path(0, kinds, lane));
+            commit(tree, 0);
+            set_gaps(0, 0);
+            out_ready_percent = 100;
+            full_percent = 80;
+
+            // Every lane sends the same records, each closed by a chunk end. A record of n entries
+            // then takes n + 1 pairs in and n + 1 beats out, so no queue builds up behind the merge.
+            entries = 0;
+            for (int n = 0; n < 24; n++) begin
+                made = make_record(model.lanes[0].settings, content_random, 1 + n % 6, full_percent);
+                for (int lane = 0; lane < LANES; lane++) begin
+                    made.chunk_start = 1;
+                    rebuild[lane].expect_record(made);
+                    foreach (made.entries[k]) begin
+                        send_single(lane, {made.entries[k].rep, made.entries[k].def});
+                        if (model.lanes[lane].settings.defined(made.entries[k].def)) begin
+                            source[lane].push_value(made.entries[k].value);
+                        end
+                    end
+                    send_single(lane, {4'(REP_CHUNK_END), 4'(content_random.below(16))});
+                end
+                entries += LANES * made.entries.size();
+            end
+
+            // Start every lane at one edge once all readys are up
+            for (int lane = 0; lane < LANES; lane++) begin
+                source[lane].level_hold = 1;
+                source[lane].value_hold = 1;
+                accepted_count[lane] = 0;
+                measured_count[lane] = 0;
+            end
+            latency_first = 0;
+            latency_worst = 0;
+            latency_count = 0;
+            latency_watch = 1;
+            reset_figures();
+            enable_core();
+            waited = 0;
+            while (!(in_lvl_ready === '1 && in_val_ready === '1) && waited < 100) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (waited == 100) fail("latency: the readys did not all rise");
+            for (int lane = 0; lane < LANES; lane++) begin
+                source[lane].level_hold = 0;
+                source[lane].value_hold = 0;
+            end
+            wait_drained("latency");
+            latency_watch = 0;
+
+            if (latency_count != entries) fail($sformatf("latency: %0d entries measured of %0d sent", latency_count, entries));
+            $display("latency: first entry %0d edges, worst %0d over %0d entries, planned 8, limit 9",
+                     latency_first, latency_worst, latency_count);
+            $display("FIGURE latency_cycles %0d", latency_worst);
             disable_core();
         endtask
 
@@ -1710,6 +1831,7 @@ module rba_tb;
         prev_valid = 0;
         prev_ready = 0;
         rebuild_mask = 0;
+        latency_watch = 0;
         preset_low_edges = 0;
         preset_high_edges = 0;
         preset_seen = 0;
@@ -1749,6 +1871,7 @@ module rba_tb;
 
         case (test)
             "workload": steps.run_workload();
+            "latency":  steps.run_latency();
             "random":   steps.run_random();
             "nesting":  steps.run_nesting();
             "schema":   steps.run_schema();
