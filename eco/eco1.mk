@@ -33,7 +33,9 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.md5
 	python3 eco/design_json.py design.json $(ECO1_SRC) $@
 
 # Synthesis of the patched RTL, with the script and settings of 1.0
-$(ECO1_SYN)/rba.md5: $(ECO1_DIR)/design.json tools/synth.tcl \
+$(ECO1_RTL_FILES): $(ECO1_DIR)/design.json ;
+
+$(ECO1_SYN)/rba.md5: $(ECO1_RTL_FILES) tools/synth.tcl \
   constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
 	$(write_stamp)
 
