@@ -260,10 +260,12 @@ eight. The value of a defined entry is written into the value RF at edge 1,
 read at edge 2 and held in the prefetch at edge 3, so it is at the front
 before its level entry reaches the head. A value that arrives after its
 entry leaves five edges after it is accepted. The bench at seven lanes
-(``test=workload``) measures ``bench_latency_cycles`` = 6, from the last
-lane's first accepted entry to the first beat taken. Its beats carry two
-pairs, so it measures the six-cycle path; the eight-cycle case of one-pair
-beats is not measured by any bench run.
+measures both paths. ``test=workload`` gives ``bench_latency_cycles`` = 6,
+from the last lane's first accepted entry to the first beat taken, with
+beats of two pairs. ``test=latency`` sends one-pair beats back to back into
+empty queues on all seven lanes, each record closed by a chunk end so that
+no queue builds up, and measures 8 edges for every one of its 301 entries
+(``bench_max_latency_cycles`` = 8).
 
 Throughput
 ----------
@@ -996,6 +998,10 @@ outline:
      - at most 9
      - ``test=workload``
      - 6
+   * - ``bench_max_latency_cycles``
+     - at most 9
+     - ``test=latency``
+     - 8
    * - ``bench_workload_cycles / bench_workload_records``
      - at most 2.0
      - ``test=workload``
