@@ -14,7 +14,7 @@ include checks/handoff.mk
 include tools/bench.mk
 include eco/eco1.mk
 -include eco/eco1_layout.mk
--include eco/eco1_handoff.mk
+include eco/eco1_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64

@@ -4,6 +4,7 @@ BUILD ?= build
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 FLOW_DIR ?= $(BUILD)/flow
+HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
 HANDOFF_CORNERS ?= SS FF
@@ -12,14 +13,16 @@ HANDOFF_TIMEOUT ?= 1800
 YOSYS ?= yosys
 LANES ?= 7
 
-# Tables of the routed block in FLOW_DIR under the project's own constraints
-# and flat, which the views are held to. They are made afresh on every run,
-# since the flow's files must not be named as prerequisites here: make would
-# then rebuild the flow. A case run takes the good run's tables instead.
+# Tables of the routed block in HANDOFF_FLOW_DIR under the project's own
+# constraints and flat, which the views are held to. They are made afresh on
+# every run, since the flow's files must not be named as prerequisites here:
+# make would then rebuild the flow. A case run takes the good run's tables
+# instead. Another release's layout is named by HANDOFF_FLOW_DIR rather than
+# FLOW_DIR, which would also move the 1.0 flow's rules onto that folder.
 HANDOFF_REFERENCE_DIR ?= $(HANDOFF_CHECK_DIR)
 HANDOFF_REUSE_REFERENCE ?=
-HANDOFF_LAYOUT := $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
-HANDOFF_FLAT := $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
+HANDOFF_LAYOUT := $(HANDOFF_FLOW_DIR)/6_final.def $(HANDOFF_FLOW_DIR)/6_final.spef
+HANDOFF_FLAT := $(HANDOFF_FLOW_DIR)/6_final.v $(HANDOFF_FLOW_DIR)/6_final.spef
 
 define handoff_openroad
 timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -threads 4 -exit -no_init $(1) > $(2) 2>&1 \
@@ -77,7 +80,7 @@ check-handoff-lib:
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_REFERENCE_DIR)
 	@$(if $(HANDOFF_REUSE_REFERENCE),,for corner in $(HANDOFF_CORNERS); do \
 	  table=$(HANDOFF_REFERENCE_DIR)/lib_$${corner}_flat.txt; rm -f $$table; \
-	  SIDE=flat CORNER=$$corner NETLIST=$(FLOW_DIR)/6_final.v SPEF_FILE=$(FLOW_DIR)/6_final.spef \
+	  SIDE=flat CORNER=$$corner NETLIST=$(HANDOFF_FLOW_DIR)/6_final.v SPEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.spef \
 	    TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
 	    $(call handoff_openroad,checks/handoff_lib.tcl,$(HANDOFF_REFERENCE_DIR)/lib_$${corner}_flat.log); \
 	done)
@@ -102,13 +105,13 @@ check-handoff-sdc:
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_REFERENCE_DIR)
 	@$(if $(HANDOFF_REUSE_REFERENCE),,for mode in $(HANDOFF_SDC_MODES); do \
 	  table=$(HANDOFF_REFERENCE_DIR)/sdc_$${mode}_project.txt; rm -f $$table; \
-	  PROJECT_SDC=1 DEF_FILE=$(FLOW_DIR)/6_final.def SPEF_FILE=$(FLOW_DIR)/6_final.spef \
+	  PROJECT_SDC=1 DEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.def SPEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.spef \
 	    SDC_FILE=constraints/rba_$$mode.sdc TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
 	    $(call handoff_openroad,checks/handoff_sdc.tcl,$(HANDOFF_REFERENCE_DIR)/sdc_$${mode}_project.log); \
 	done)
 	@status=0; for mode in $(HANDOFF_SDC_MODES); do \
 	  log=$(HANDOFF_CHECK_DIR)/sdc_$${mode}_resolved.log; rm -f $(HANDOFF_CHECK_DIR)/sdc_$${mode}_resolved.txt; \
-	  DEF_FILE=$(FLOW_DIR)/6_final.def SPEF_FILE=$(FLOW_DIR)/6_final.spef SDC_FILE=$(HANDOFF_DIR)/sdc/rba_$$mode.sdc \
+	  DEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.def SPEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.spef SDC_FILE=$(HANDOFF_DIR)/sdc/rba_$$mode.sdc \
 	    TABLE_FILE=$(HANDOFF_CHECK_DIR)/sdc_$${mode}_resolved.txt RESULTS_DIR=$(HANDOFF_CHECK_DIR) \
 	    timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -threads 4 -exit -no_init checks/handoff_sdc.tcl > $$log 2>&1 \
 	    || { grep '^handoff' $$log || tail -5 $$log; echo "handoff sdc: FAIL read: rba_$$mode.sdc can't be read, log $$log"; status=1; continue; }; \
@@ -155,14 +158,17 @@ check-handoff-pins:
 # 'script GOOD DAMAGED'). The view's check must fail with a KIND fault, and
 # the good set must pass. A upf case damages rba.upf, or rba_netlist.upf
 # when its name ends in _netlist. Netlist, SPEF and the netlist's UPF share
-# one check.
+# one check. The compat cases compare two releases and run under
+# eco1-check-compat-cases instead.
 HANDOFF_CASE_DIR := $(HANDOFF_CHECK_DIR)/cases
+HANDOFF_CASES ?= $(sort $(filter-out tests/cases/handoff_bad_compat_%, \
+  $(wildcard tests/cases/handoff_bad_*.sed tests/cases/handoff_bad_*.py)))
 
 check-handoff-cases:
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	@good=0; $(MAKE) --no-print-directory check-handoff > $(HANDOFF_CASE_DIR)/good.log 2>&1 || good=1; \
 	  grep '^handoff' $(HANDOFF_CASE_DIR)/good.log | grep FAIL; \
-	  cases=$$(ls tests/cases/handoff_bad_*.sed tests/cases/handoff_bad_*.py 2>/dev/null); \
+	  cases="$(HANDOFF_CASES)"; \
 	  test -n "$$cases" || { echo "handoff: no cases"; exit 1; }; \
 	  status=0; for case in $$cases; do \
 	    name=$$(basename $${case%.*}); view=$$(echo $$name | cut -d_ -f3); kind=$$(echo $$name | cut -d_ -f4); \

@@ -1,0 +1,285 @@
+"""Compares the LEF abstract and pin order of a release of rba with those of the release it replaces."""
+
+import argparse
+import sys
+
+failures = []
+
+
+def fail(kind, text):
+    failures.append(f"handoff compat: FAIL {kind}: {text}")
+
+
+class LefError(Exception):
+    pass
+
+
+def tokens(path):
+    for number, line in enumerate(open(path), 1):
+        for word in line.split("#", 1)[0].replace(";", " ; ").split():
+            yield number, word
+
+
+def statement(stream, first):
+    """The words of one statement up to its semicolon."""
+    words = [first]
+    for number, word in stream:
+        if word == ";":
+            return words
+        words.append(word)
+    raise LefError(f"statement {' '.join(words[:3])} has no ';'")
+
+
+def geometry(stream, dbu, section):
+    """Shapes of a PORT or OBS as (layer, kind, values), coordinates in database units."""
+    shapes = []
+    layer = None
+    for number, word in stream:
+        if word == "END":
+            return shapes
+        words = statement(stream, word)
+        if word == "LAYER":
+            layer = words[1]
+            if len(words) > 2:
+                shapes.append((layer, "LAYER", tuple(words[2:])))
+        elif word in ("RECT", "POLYGON"):
+            if layer is None:
+                raise LefError(f"line {number}: {word} before any LAYER")
+            values = words[1:]
+            mask = ()
+            if values[:1] == ["MASK"]:
+                mask, values = tuple(values[:2]), values[2:]
+            try:
+                points = tuple(round(float(value) * dbu) for value in values)
+            except ValueError:
+                raise LefError(f"line {number}: unparsed {' '.join(words)}")
+            if (word == "RECT" and len(points) != 4) or len(points) % 2:
+                raise LefError(f"line {number}: unparsed {' '.join(words)}")
+            shapes.append((layer, word, mask + points))
+        elif word in ("VIA", "WIDTH", "PATH", "CLASS"):
+            shapes.append((layer, word, tuple(words[1:])))
+        else:
+            raise LefError(f"line {number}: unknown statement {word} in {section}")
+    raise LefError(f"file ends inside {section}")
+
+
+def read_lef(path, macro_name):
+    """Macro attributes, pins and OBS of one macro."""
+    stream = tokens(path)
+    dbu = None
+    macro = None
+    for number, word in stream:
+        if word == "UNITS":
+            for number, word in stream:
+                if word == "END":
+                    next(stream)
+                    break
+                words = statement(stream, word)
+                if words[:2] == ["DATABASE", "MICRONS"]:
+                    dbu = int(words[2])
+        elif word == "MACRO":
+            name = next(stream)[1]
+            if name != macro_name:
+                raise LefError(f"line {number}: macro {name}, expected only {macro_name}")
+            if dbu is None:
+                raise LefError("no DATABASE MICRONS before the macro")
+            macro = read_macro(stream, name, dbu)
+        elif word == "END":
+            if next(stream, (number, None))[1] != "LIBRARY":
+                raise LefError(f"line {number}: END outside a section")
+        elif word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+            statement(stream, word)
+        else:
+            raise LefError(f"line {number}: unknown statement {word}")
+    if macro is None:
+        raise LefError(f"no macro {macro_name}")
+    macro["dbu"] = dbu
+    return macro
+
+
+def read_macro(stream, name, dbu):
+    attributes = {}
+    pins = {}
+    obs = []
+    for number, word in stream:
+        if word == "END":
+            if next(stream, (number, None))[1] != name:
+                raise LefError(f"line {number}: END inside macro {name} closes nothing")
+            return {"attributes": attributes, "pins": pins, "obs": obs}
+        if word == "PIN":
+            pin = next(stream)[1]
+            if pin in pins:
+                raise LefError(f"line {number}: pin {pin} given twice")
+            pins[pin] = read_pin(stream, pin, dbu)
+        elif word == "OBS":
+            obs.extend(geometry(stream, dbu, "OBS"))
+        else:
+            words = statement(stream, word)
+            attributes[word] = tuple(words[1:])
+    raise LefError(f"file ends inside macro {name}")
+
+
+def read_pin(stream, name, dbu):
+    attributes = {}
+    ports = []
+    for number, word in stream:
+        if word == "END":
+            if next(stream, (number, None))[1] != name:
+                raise LefError(f"line {number}: END inside pin {name} closes nothing")
+            ports.sort()
+            return {"attributes": attributes, "ports": ports}
+        if word == "PORT":
+            ports.append(tuple(sorted(geometry(stream, dbu, f"a PORT of {name}"))))
+        else:
+            words = statement(stream, word)
+            attributes[word] = tuple(words[1:])
+    raise LefError(f"file ends inside pin {name}")
+
+
+def shape_text(shape, dbu):
+    layer, kind, values = shape
+    if kind in ("RECT", "POLYGON"):
+        values = [f"{value / dbu:g}" if isinstance(value, int) else value for value in values]
+    return f"{layer} {kind} {' '.join(values)}"
+
+
+def first_shape_difference(base, new, dbu):
+    """The first shape that only one side has, in sorted order."""
+    base_shapes = sorted(shape for port in base for shape in port)
+    new_shapes = sorted(shape for port in new for shape in port)
+    only_base = sorted(set(base_shapes) - set(new_shapes))
+    only_new = sorted(set(new_shapes) - set(base_shapes))
+    if only_base or only_new:
+        parts = []
+        if only_base:
+            parts.append(f"base has {shape_text(only_base[0], dbu)}")
+        if only_new:
+            parts.append(f"new has {shape_text(only_new[0], dbu)}")
+        return ", ".join(parts)
+    return f"same shapes in other ports ({len(base)} ports against {len(new)})"
+
+
+def compare_lef(base, new):
+    dbu = base["dbu"]
+    if new["dbu"] != dbu:
+        fail("macro", f"DATABASE MICRONS {new['dbu']}, base {dbu}")
+        return
+
+    # Macro
+    keys = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
+    keys += tuple(sorted((set(base["attributes"]) | set(new["attributes"])) - set(keys)))
+    differing = [key for key in keys if base["attributes"].get(key) != new["attributes"].get(key)]
+    described = ", ".join(f"{key} {' '.join(base['attributes'][key]) if key in base['attributes'] else 'none'}"
+                          for key in keys)
+    print(f"handoff compat: macro {len(keys) - len(differing)} of {len(keys)} attributes equal: {described}")
+    if differing:
+        key = differing[0]
+        fail("macro", f"{key} is {' '.join(new['attributes'].get(key, ('none',)))}, "
+                      f"base {' '.join(base['attributes'].get(key, ('none',)))}")
+
+    # Pin names, direction, use and other attributes
+    base_pins, new_pins = base["pins"], new["pins"]
+    missing = sorted(set(base_pins) - set(new_pins))
+    extra = sorted(set(new_pins) - set(base_pins))
+    if missing:
+        fail("pins", f"{len(missing)} pins of the base are missing, first {missing[0]}")
+    if extra:
+        fail("pins", f"{len(extra)} pins are not in the base, first {extra[0]}")
+    common = sorted(set(base_pins) & set(new_pins))
+    differing = [pin for pin in common if base_pins[pin]["attributes"] != new_pins[pin]["attributes"]]
+    if differing:
+        pin = differing[0]
+        old, now = base_pins[pin]["attributes"], new_pins[pin]["attributes"]
+        key = next(key for key in ("DIRECTION", "USE") + tuple(sorted(set(old) | set(now)))
+                   if old.get(key) != now.get(key))
+        kind = key.lower() if key in ("DIRECTION", "USE") else "pins"
+        fail(kind, f"pin {pin} {key} {' '.join(now.get(key, ('none',)))}, "
+                   f"base {' '.join(old.get(key, ('none',)))}")
+    attributes_equal = len(common) - len(differing)
+    print(f"handoff compat: pins {attributes_equal} of {len(base_pins)} equal in name, direction, use "
+          f"and other attributes ({len(new_pins)} in the new LEF)")
+
+    # Port shapes, signal and supply pins apart
+    counts = {}
+    first = None
+    for pin in common:
+        old, now = base_pins[pin]["ports"], new_pins[pin]["ports"]
+        use = base_pins[pin]["attributes"].get("USE", ("SIGNAL",))[0]
+        group = "supply" if use in ("POWER", "GROUND") else "signal"
+        shapes = sum(len(port) for port in old)
+        equal = shapes if old == now else 0
+        total, same = counts.get(group, (0, 0))
+        counts[group] = (total + shapes, same + equal)
+        if old != now and first is None:
+            first = f"pin {pin}: {first_shape_difference(old, now, dbu)}"
+    if first:
+        fail("shapes", first)
+    print("handoff compat: shapes " + ", ".join(f"{group} {same} of {total} equal"
+                                              for group, (total, same) in sorted(counts.items())))
+
+    # Blockages
+    old, now = sorted(base["obs"]), sorted(new["obs"])
+    layers = sorted({shape[0] for shape in old})
+    same = sum(1 for shape in old if shape in set(now))
+    print(f"handoff compat: OBS {same} of {len(old)} shapes equal on {len(layers)} layers "
+          f"({len(now)} in the new LEF)")
+    if old != now:
+        only_base = [shape for shape in old if shape not in set(now)]
+        only_new = [shape for shape in now if shape not in set(old)]
+        shape = only_base[0] if only_base else only_new[0]
+        fail("obs", f"only the {'base' if only_base else 'new LEF'} has {shape_text(shape, dbu)}")
+
+
+def compare_order(base_path, new_path):
+    base = [line.rstrip("\n") for line in open(base_path)]
+    new = [line.rstrip("\n") for line in open(new_path)]
+    rows = [line for line in base if line.strip() and not line.startswith("#")]
+    if not rows:
+        fail("format", f"{base_path} lists no pins")
+        return
+    same = sum(1 for old, now in zip(base, new) if old == now)
+    print(f"handoff compat: pin order {same} of {len(base)} lines equal ({len(new)} in the new file)")
+    if base != new:
+        line = next((index for index, (old, now) in enumerate(zip(base, new)) if old != now),
+                    min(len(base), len(new)))
+        old = base[line] if line < len(base) else "nothing"
+        now = new[line] if line < len(new) else "nothing"
+        fail("order", f"line {line + 1} is '{now}', base '{old}'")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base-lef", required=True, help="LEF of the released block")
+    parser.add_argument("--lef", required=True, help="LEF of the new release")
+    parser.add_argument("--base-pins", required=True, help="pin order of the released block")
+    parser.add_argument("--pins", required=True, help="pin order of the new release")
+    parser.add_argument("--macro", default="rba")
+    args = parser.parse_args()
+
+    for path in (args.base_lef, args.lef, args.base_pins, args.pins):
+        try:
+            open(path).close()
+        except OSError as error:
+            print(f"handoff compat: FAIL format: {error}")
+            sys.exit(1)
+    print(f"handoff compat: {args.lef} and {args.pins} against {args.base_lef} and {args.base_pins}")
+
+    lefs = []
+    for path in (args.base_lef, args.lef):
+        try:
+            lefs.append(read_lef(path, args.macro))
+        except (LefError, StopIteration, ValueError, IndexError) as error:
+            fail("format", f"{path}: {error or 'unexpected end of file'}")
+    if len(lefs) == 2:
+        compare_lef(*lefs)
+    compare_order(args.base_pins, args.pins)
+
+    for line in failures:
+        print(line)
+    if not failures:
+        print("handoff compat: the abstract and pin order equal the base")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
