@@ -13,7 +13,7 @@ include flow/flow.mk
 include checks/handoff.mk
 include tools/bench.mk
 include eco/eco1.mk
--include eco/eco1_layout.mk
+include eco/eco1_layout.mk
 include eco/eco1_handoff.mk
 
 # RF views for timing and power
