@@ -300,7 +300,55 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# Sites beside 1.0's low vias
+# A new cell pin right beside a via or first-metal wire of an untouched net
+# makes the router patch that net as well. The sites within a margin of such
+# shapes near the new cells are blocked while the new cells are legalized.
+set margin [dbu 0.216]
+set window [dbu 10.0]
+set near {}
+foreach inst $new_cells {
+  lassign [dict get $spots $inst] x y
+  lappend near [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+}
+set blockages {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      if {[[$shape getTechVia] getName] ni {VIA12 VIA23}} {
+        continue
+      }
+      set box [$shape getBox]
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+      set bounds [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    } else {
+      continue
+    }
+    lassign $bounds x0 y0 x1 y1
+    foreach area $near {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1} {
+        lappend blockages [odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        break
+      }
+    }
+  }
+}
+puts "eco1: [llength $blockages] sites beside 1.0 vias and first-metal wires blocked"
+
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
