@@ -10,6 +10,30 @@ turns off when a query needs three columns or fewer. The ports and registers
 are specified in the Interface of rba, and the design itself in the Plan of
 rba.
 
+Releases
+--------
+
+Release 1.0 is the first hand-off. Release 1.1 is ECO 1 on 1.0's routed
+layout, and changes one register behaviour. In 1.0 a read of
+``LANE_CFG[i]`` before the first successful ``COMMIT`` returns unknown bits,
+because the settings behind it have no reset, so a four-state simulation of
+the chip's APB fabric carries X and silicon returns whatever the flops
+powered up with. From 1.1 on ``LANE_CFG[i]`` reads 0 whenever
+``STATUS.CFG_VALID`` reads 0, and no APB read returns an unknown bit once
+``presetn`` has ended. The Interface of rba, section Registers, gives the
+rule case by case. Software that reads ``LANE_CFG`` only with
+``CFG_VALID`` set sees no difference.
+
+Nothing changed at the ports. The LEF abstract and the pin order of 1.1 are
+equal to 1.0's, and ``make eco1-check-handoff`` compares them (macro,
+every pin with its shapes, supply pins included, the obstructions and the
+pin order line by line). The GDS, netlist, SPEF and Liberty models change
+only inside the APB logic, where 26 gates were added. In ``func`` and
+``coloff`` the timing at the ports moves by 0.3 ps at most. In ``shift``
+the APB inputs that feed the new gates keep 4.0 ns of setup margin. A chip
+built with 1.0's views can take 1.1's without any change to its floorplan
+or routing, and ``make eco1-handoff`` writes them under the same names.
+
 Clocks and resets
 -----------------
 

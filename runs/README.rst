@@ -3,7 +3,9 @@ Runs
 
 One row for each run of the flow that decided something. Figures are the
 reports' own, setup at SS and hold at FF in the worst mode, unless a
-column says otherwise. Cell area is the standard cells' area without the
+column says otherwise. The record check compares the runs of 1.0 with the
+rows named ``rba`` in ``signoff.csv`` and those of ECO 1 with the rows
+named ``rba_eco1``. Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
 cause and what followed.
@@ -121,6 +123,28 @@ cause and what followed.
      - 4,130
      - 52.92%
      - 06_release
+   * - ECO 1, first layout
+     - ``06b32d9``
+     - sign-off FAIL on goals (55 nets rerouted, target 54)
+     - +165.1
+     - 0
+     - +6.4
+     - 0
+     - 0 judged
+     - 4,132
+     - 52.94%
+     - 07_eco1
+   * - ECO 1, new cells kept off 1.0's low vias
+     - ``638cbf3``
+     - SIGNOFF PASS, recorded as ``rba_eco1``
+     - +165.1
+     - 0
+     - +6.4
+     - 0
+     - 0 judged
+     - 4,132
+     - 52.94%
+     - 07_eco1
 
 Records:
 
@@ -132,4 +156,5 @@ Records:
    04_signoff
    05_closure
    06_release
+   07_eco1
    bump_sweep

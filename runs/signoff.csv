@@ -16,3 +16,20 @@ rba,setup_slack_ns,0.16513
 rba,synth_cells,22447
 rba,timed_endpoints,49268
 rba,wire_length_um,176000
+rba_eco1,bench_latency_cycles,6
+rba_eco1,bench_workload_cycles,3998
+rba_eco1,bench_workload_records,1999
+rba_eco1,cell_area_um2,4131.78
+rba_eco1,core_area_um2,13149.5
+rba_eco1,cycles_per_record,2
+rba_eco1,die_area_um2,14188.6
+rba_eco1,excepted_endpoints,20600
+rba_eco1,exceptions,14
+rba_eco1,hold_slack_ns,0.006436
+rba_eco1,max_delays_ns,11.111
+rba_eco1,period_ns,1.111
+rba_eco1,power_mw,26.1799
+rba_eco1,setup_slack_ns,0.16513
+rba_eco1,synth_cells,21934
+rba_eco1,timed_endpoints,49268
+rba_eco1,wire_length_um,176684
