@@ -14,3 +14,18 @@ gds = "build/eco1/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO adds cells in free sites and reroutes the nets whose pins change, and nothing else"
+
+# Targets from the patch (eco1_patch.rpt): 26 new cells on 24 changed
+# registers, and the 54 nets whose pins the patch changes
+[[goal]]
+figure = "cells_added"
+max = 26
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 54
