@@ -453,7 +453,10 @@ Software disables the core, writes ``NODES`` and ``NODE[n]``, and writes
 ``D`` and ``T[k]`` for each leaf's lane and stops at the first error. Its
 results go to scratch registers, and only a schema that passes every check
 is copied into the transfer registers that ``LANE_CFG`` reads. A rejected
-schema leaves the transfer registers and the core as they were.
+schema leaves the transfer registers and the core as they were. The
+transfer registers have no reset, so from release 1.1 on (ECO 1) the read
+mux passes them only while ``CFG_VALID`` reads 1, and their power-up state
+never reaches ``apb_prdata``.
 
 The transfer registers are handed to the core with a four-phase
 request/acknowledge handshake through ``rba_sync``. The core loads its

@@ -153,7 +153,8 @@ Before and after
 ----------------
 
 Sign-off of 1.0 (release run on ``081f532``) and of ECO 1 (whole run with
-``--record`` on ``638cbf3``, layout ``e277dfd9`` by its DEF's sha256),
+``--record`` on ``638cbf3``, whose working tree held the targets and frozen
+reason that ``2f11de7`` commits; layout ``e277dfd9`` by its DEF's sha256),
 each SIGNOFF PASS:
 
 .. list-table::

@@ -145,6 +145,17 @@ cause and what followed.
      - 4,132
      - 52.94%
      - 07_eco1
+   * - Release 1.1, clean checkout
+     - ``2f11de7``
+     - SIGNOFF PASS for ``rba`` and ``rba_eco1`` with the release bars
+     - +165.1
+     - 0
+     - +6.4
+     - 0
+     - 0 judged
+     - 4,132
+     - 52.94%
+     - 08_release_1_1
 
 Records:
 
@@ -157,4 +168,5 @@ Records:
    05_closure
    06_release
    07_eco1
+   08_release_1_1
    bump_sweep
