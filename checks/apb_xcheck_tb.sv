@@ -39,29 +39,9 @@ module apb_xcheck_tb;
     int unknown_reads = 0;
     int value_count [2] = '{0, 0};
 
-    // Control outputs are never unknown once the first reset is over
-    function automatic void check_controls(string clock);
-        logic [2*LANES+3:0] controls;
-        string names [6] = '{"in_lvl_ready", "in_val_ready", "out_valid", "out_end", "apb_pready", "apb_pslverr"};
-        int widths [6] = '{LANES, LANES, 1, 1, 1, 1};
-        int base;
+    `include "control_check.svh"
 
-        if (!checking || !$isunknown({in_lvl_ready, in_val_ready, out_valid, out_end, apb_pready, apb_pslverr})) return;
-        controls = {apb_pslverr, apb_pready, out_end, out_valid, in_val_ready, in_lvl_ready};
-        base = 0;
-        foreach (names[port]) begin
-            for (int bit_index = 0; bit_index < widths[port]; bit_index++) begin
-                if ($isunknown(controls[base + bit_index])) begin
-                    $error("apb read check: %s[%0d] is %b at %t (%s edge)",
-                           names[port], bit_index, controls[base + bit_index], $realtime, clock);
-                    $finish;
-                end
-            end
-            base += widths[port];
-        end
-    endfunction
-
-    always @(negedge pclk) check_controls("pclk");
+    always @(negedge pclk) check_controls("apb read check", "pclk", "");
 
     // Lane traffic, driven on falling clk_core edges. Ready is a register, so
     // a transfer is known at the falling edge before the rising edge that makes it.
@@ -69,7 +49,7 @@ module apb_xcheck_tb;
         int lane;
 
         if (checking) core_cycles++;
-        check_controls("clk_core");
+        check_controls("apb read check", "clk_core", "");
         if (out_valid === 1'b1 && out_ready) beats++;
 
         foreach (STREAM_LANES[index]) begin

@@ -24,33 +24,14 @@ module reset_xcheck_tb;
     logic checking = 1'b0;
     int core_cycles = 0;
 
-    function automatic void check_controls(string clock);
-        logic [2*LANES+3:0] controls;
-        string names [6] = '{"in_lvl_ready", "in_val_ready", "out_valid", "out_end", "apb_pready", "apb_pslverr"};
-        int widths [6] = '{LANES, LANES, 1, 1, 1, 1};
-        int base;
-
-        if (!checking || !$isunknown({in_lvl_ready, in_val_ready, out_valid, out_end, apb_pready, apb_pslverr})) return;
-        controls = {apb_pslverr, apb_pready, out_end, out_valid, in_val_ready, in_lvl_ready};
-        base = 0;
-        foreach (names[port]) begin
-            for (int bit_index = 0; bit_index < widths[port]; bit_index++) begin
-                if ($isunknown(controls[base + bit_index])) begin
-                    $error("reset check: %s[%0d] is %b at %t, %0d clk_core cycles after reset (%s edge)",
-                           names[port], bit_index, controls[base + bit_index], $realtime, core_cycles, clock);
-                    $finish;
-                end
-            end
-            base += widths[port];
-        end
-    endfunction
+    `include "control_check.svh"
 
     always @(negedge clk_core) begin
         if (checking) core_cycles++;
-        check_controls("clk_core");
+        check_controls("reset check", "clk_core", $sformatf(", %0d clk_core cycles after reset", core_cycles));
     end
 
-    always @(negedge pclk) check_controls("pclk");
+    always @(negedge pclk) check_controls("reset check", "pclk", $sformatf(", %0d clk_core cycles after reset", core_cycles));
 
     initial begin
         logic [31:0] status;

@@ -18,7 +18,8 @@ simulator from all X, applies both resets and reads all 43 registers before
 any ``COMMIT``, while streaming, after ``presetn`` alone in mid-traffic and
 after ``rst_core_n`` alone in mid-traffic. Each round starts with an access
 whose setup phase is in the first ``pclk`` cycle after the reset ends. On
-1.0's final netlist (``build/flow/6_final.v``) it fails:
+1.0's final netlist (``build/flow/6_final.v``) it fails (the line numbers
+are those of the check at ``a3359e0``):
 
 .. code-block:: text
 
@@ -213,7 +214,10 @@ The own checks of the ECO's final layout all pass (``make eco1-own-checks``):
 Not checked
 -----------
 
-The APB read check tests that every bit is known, not its value; the
+The APB read check's bad case, which removes the ``CFG_VALID`` gating that
+it finds by structure, fails as it should on the ECO's final netlist too
+(``LANE_CFG[4]`` reads ``X0X0x00X``). The APB read check tests that every
+bit is known, not its value; the
 values are the bench's (``test=regs``). A ``presetn`` that abandons a
 ``COMMIT`` transfer in flight is not in ``test=regs``. The patch script's
 search for a gating term was capped (100,000 input sets a gate type and
