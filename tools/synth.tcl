@@ -1,4 +1,6 @@
 # Synthesis of rba, run as gatesyn tools/synth.tcl OUT_DIR LANES THREADS SOURCES...
+# SYNTH_SDC names the functional constraints (default: release 1.0's), so
+# that a speed grade is synthesized at its own period.
 
 lassign $argv out_dir lanes threads
 set sources [lrange $argv 3 end]
@@ -37,7 +39,12 @@ set_keep_hierarchy -all
 
 read_rtl -top rba -parameter LANES=$lanes {*}$sources
 set_reset_inputs {rst_core_n presetn}
-read_sdc -read_dir /opt/signoff constraints/rba_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set synth_sdc $::env(SYNTH_SDC)
+} else {
+    set synth_sdc constraints/rba_func.sdc
+}
+read_sdc -read_dir /opt/signoff -read_dir constraints $synth_sdc
 
 # The clamps and clock gates are instantiated by hand and must stay as written
 set clamps [get_cells {u_clamp*/*}]
