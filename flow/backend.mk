@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 # Every stage from here times func and shift at SS and FF
 TIMING_INPUTS := flow/setup.tcl flow/scenes.tcl flow/report_timing.tcl \
-  constraints/rba_func.sdc constraints/rba_shift.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc
+  $(SDC_DIR)/rba_func.sdc $(SDC_DIR)/rba_shift.sdc $(SDC_COMMON) $(FLOW_SETTINGS)
 
 CTS_RESULTS := $(addprefix $(FLOW_DIR)/,6_cts.odb 6_cts_tree_timing.rpt 6_cts_timing.rpt)
 ROUTE_RESULTS := $(addprefix $(FLOW_DIR)/,7_route.odb 7_route.def 7_groute_timing.rpt \
@@ -64,7 +64,7 @@ VIEW_CORNERS := SS FF
 LIB_VIEWS := $(VIEW_CORNERS:%=$(FLOW_DIR)/rba_%.lib)
 
 $(FLOW_DIR)/rba_%.md5: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl flow/setup.tcl \
-  constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
+  $(SDC_DIR)/rba_func.sdc $(SDC_COMMON) $(FLOW_SETTINGS) FORCE
 	$(write_stamp)
 
 .PRECIOUS: $(FLOW_DIR)/rba_%.md5
@@ -87,7 +87,7 @@ SDC_MODES := func coloff shift
 RESOLVED_SDCS := $(SDC_MODES:%=$(FLOW_DIR)/rba_%.sdc)
 
 $(FLOW_DIR)/sdc_%.md5: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef flow/sdc_resolve.tcl flow/setup.tcl \
-  constraints/rba_%.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
+  $(SDC_DIR)/rba_%.sdc $(SDC_COMMON) $(FLOW_SETTINGS) FORCE
 	$(write_stamp)
 
 .PRECIOUS: $(FLOW_DIR)/sdc_%.md5

@@ -81,11 +81,12 @@ foreach clock [all_clocks] {
 
 # Register file clocks
 # Each RF gets a buffer of its own on the trunk of its branch, two stages
-# below the clock port, placed beside the nearest register leaf of its domain
-# that no clock gate feeds. The RF is then clocked ahead of its flops, which
-# it needs: it asks 50 ps of hold against 56 ps of clock-to-output and one
-# inverter, while its inputs and outputs have over 300 ps of setup slack. Hung
-# on a leaf, the 50 fF of its two clock pins made that leaf 40 ps late.
+# below the clock port (rf_clock_stage), placed beside the nearest register
+# leaf of its domain that no clock gate feeds. The RF is then clocked ahead
+# of its flops, which it needs: it asks 50 ps of hold against 56 ps of
+# clock-to-output and one inverter, while its inputs and outputs have over
+# 300 ps of setup slack. Hung on a leaf, the 50 fF of its two clock pins made
+# that leaf 40 ps late.
 set leaves {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -110,7 +111,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   }
   if {[llength $feeds] > 0} {
     set switched [expr {[[$iterm getInst] getGroup] eq $group}]
-    set trunk [lindex $feeds [expr {max(0, [llength $feeds] - 3)}]]
+    set trunk [lindex $feeds [expr {max(0, [llength $feeds] - 1 - $rf_clock_stage)}]]
     dict set leaves $leaf [list $switched $trunk {*}$place]
   }
 }
@@ -146,8 +147,8 @@ foreach inst [lsort -unique [lmap iterm $rf_clock_pins {$iterm getInst}]] {
 # Port delays count from the mean clock arrival, which the SDC measures only
 # once ::clock_tree_built is set.
 set ::clock_tree_built 1
-read_sdc -mode func $project_dir/constraints/rba_func.sdc
-read_sdc -mode shift $project_dir/constraints/rba_shift.sdc
+read_sdc -mode func $sdc_dir/rba_func.sdc
+read_sdc -mode shift $sdc_dir/rba_shift.sdc
 assign_domains
 detailed_placement
 estimate_parasitics -placement

@@ -60,6 +60,11 @@ set p [expr {2 * $m * (1 + $a)}]
 set die_width [expr {($p + sqrt($p * $p - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
 set die_width [expr {round($die_width / 0.432) * 0.432}]
 set die_height [expr {round($a * $die_width / 0.27) * 0.27}]
+# A speed grade keeps release 1.0's outline, given as die_size in its
+# settings, so that either grade fits the same slot
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+}
 set core_x0 $m
 set core_y0 $m
 set core_x1 [expr {$die_width - $m}]

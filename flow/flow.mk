@@ -6,6 +6,14 @@ OPENROAD ?= openroad
 ROUTER ?= $(OPENROAD)
 SYNTH_NETLIST ?= $(BUILD)/syn/rba.v
 
+# Constraints and settings of the build. A speed grade gives its own SDC
+# folder, the SDC files that its modes source, and a Tcl file of settings
+# that flow/setup.tcl reads over its own; release 1.0 gives none.
+SDC_DIR ?= constraints
+SDC_COMMON ?= constraints/rba_clocks.sdc constraints/rba_ports.sdc
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+
 # A stamp holds the md5 of a stage's inputs and is rewritten only when they
 # change, so a stage is redone for new content, not for a new date.
 define write_stamp
@@ -25,7 +33,7 @@ pdn: $(FLOW_DIR)/4_pdn.odb
 ir-estimate: $(FLOW_DIR)/5_ir_estimate.rpt
 
 # Floorplan
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/2_floorplan.md5: $(FLOORPLAN_INPUTS) FORCE
 	$(write_stamp)
@@ -35,7 +43,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.md5
 	  $(ROUTER) -threads $(THREADS) -exit -no_init -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl
 
 # Power grid
-PDN_INPUTS := $(FLOW_DIR)/3_scan.odb flow/setup.tcl flow/pdn.tcl
+PDN_INPUTS := $(FLOW_DIR)/3_scan.odb flow/setup.tcl flow/pdn.tcl $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/4_pdn.md5: $(PDN_INPUTS) FORCE
 	$(write_stamp)
@@ -46,7 +54,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.md5
 
 # Drop estimate on the placed design
 IR_INPUTS := $(FLOW_DIR)/5_place.odb flow/setup.tcl flow/ir_estimate.tcl \
-  constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc
+  $(SDC_DIR)/rba_func.sdc $(SDC_COMMON) $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/5_ir_estimate.md5: $(IR_INPUTS) FORCE
 	$(write_stamp)

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_lefs
 read_libraries TT
 read_db $::env(RESULTS_DIR)/5_place.odb
-read_sdc $project_dir/constraints/rba_func.sdc
+read_sdc $sdc_dir/rba_func.sdc
 source $platform_dir/setRC.tcl
 
 # The kit gives M8 and M9 no resistance, which stops the analysis, so they

@@ -7,12 +7,12 @@ FLOW_DIR ?= $(BUILD)/flow
 # sized for 53% with the RFs once routed. A target density of 0.60 keeps
 # each lane's logic together and leaves room for the repair buffers.
 PLACE_DENSITY ?= 0.60
-PLACE_SDC := constraints/rba_func.sdc
+PLACE_SDC ?= $(SDC_DIR)/rba_func.sdc
 
-SCAN_INPUTS := $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
+SCAN_INPUTS := $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/scan_swap.tcl $(FLOW_SETTINGS)
 PLACE_INPUTS := $(FLOW_DIR)/4_pdn.odb flow/setup.tcl flow/place.tcl \
   flow/scan_stitch.tcl flow/domains.tcl flow/report_timing.tcl \
-  $(PLACE_SDC) constraints/rba_clocks.sdc constraints/rba_ports.sdc
+  $(PLACE_SDC) $(SDC_COMMON) $(FLOW_SETTINGS)
 PLACE_RESULTS := $(addprefix $(FLOW_DIR)/,5_place.odb 5_place.def 5_place.v \
   5_place_timing.rpt scan_chains.txt)
 

@@ -28,9 +28,9 @@ proc read_scene_libraries {} {
 }
 
 proc define_timing_scenes {} {
-  global project_dir scene_libraries
-  read_sdc -mode func $project_dir/constraints/rba_func.sdc
-  read_sdc -mode shift $project_dir/constraints/rba_shift.sdc
+  global sdc_dir scene_libraries
+  read_sdc -mode func $sdc_dir/rba_func.sdc
+  read_sdc -mode shift $sdc_dir/rba_shift.sdc
   define_scene func_ss -mode func -liberty [dict get $scene_libraries SS]
   define_scene func_ff -mode func -liberty [dict get $scene_libraries FF]
   define_scene shift_ff -mode shift -liberty [dict get $scene_libraries FF]

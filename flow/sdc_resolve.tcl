@@ -13,7 +13,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # With the tree built, every port budget takes the register nearest the mean
 # clock arrival as its reference pin, so the written file sources nothing.
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/rba_$mode.sdc
+set sdc_file $sdc_dir/rba_$mode.sdc
+read_sdc $sdc_file
 
 set raw $::env(RESULTS_DIR)/rba_${mode}_written.sdc
 write_sdc $raw
@@ -26,7 +27,7 @@ set text [read $input]
 close $input
 
 set output [open $::env(RESULTS_DIR)/rba_$mode.sdc w]
-puts $output "# rba, mode $mode: constraints/rba_$mode.sdc resolved on the routed block by flow/sdc_resolve.tcl"
+puts $output "# rba, mode $mode: [string map [list $project_dir/ {}] $sdc_file] resolved on the routed block by flow/sdc_resolve.tcl"
 puts $output "set_units -time ps -capacitance fF"
 foreach line [split [string trimright $text] "\n"] {
   if {![string match "#*" $line]} {

@@ -54,6 +54,11 @@ set rf_halo_y 2.16
 set rf_channel 4.32
 set tap_distance 25
 
+# Clock tree
+# Each RF's clock buffer hangs on the trunk this many stages below the clock
+# port, which sets how far ahead of its flops the RF is clocked.
+set rf_clock_stage 2
+
 # Routing layers, within the specification's M1 to M7
 set min_signal_layer M2
 set max_signal_layer M7
@@ -168,6 +173,15 @@ proc connect_supplies {} {
     }
   }
   puts "connect_supplies: [dict get $counts VDD] pins on VDD, [dict get $counts VDD_COL] on VDD_COL"
+}
+
+# Constraints by mode
+set sdc_dir $project_dir/constraints
+
+# A speed grade reads its own settings over these: FLOW_SETTINGS names a
+# Tcl file that may set sdc_dir, die_size and the grid's settings.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
 }
 
 proc set_layers {} {

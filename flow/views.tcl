@@ -17,7 +17,7 @@ foreach master $rf_masters {
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 set ::timing_model 1
-read_sdc $project_dir/constraints/rba_func.sdc
+read_sdc $sdc_dir/rba_func.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name rba_$corner $::env(RESULTS_DIR)/rba_$corner.lib

@@ -1,9 +1,7 @@
 # Placed design against the floorplan targets and the flow's settings
 
+# flow/setup.tcl reads FLOW_SETTINGS, a grade's settings or a bad case's
 source [file join [file dirname [info script]] .. flow setup.tcl]
-if {[info exists ::env(FLOW_SETTINGS)]} {
-  source $::env(FLOW_SETTINGS)
-}
 
 read_lefs
 read_def $::env(DEF_FILE)
