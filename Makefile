@@ -15,6 +15,7 @@ include tools/bench.mk
 include eco/eco1.mk
 include eco/eco1_layout.mk
 include eco/eco1_handoff.mk
+include grade8800/grade8800.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
