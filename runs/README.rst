@@ -156,6 +156,17 @@ cause and what followed.
      - 4,132
      - 52.94%
      - 08_release_1_1
+   * - Release 1.1 at 909 ps, speed grade 8800's constraints
+     - ``2f11de7`` (layout)
+     - timing of 1.1's routed layout, setup fails in func and coloff
+     - -44.0
+     - -866.4
+     - +8.0 (-49.9 at SS, RF outputs)
+     - n/a
+     - n/a
+     - 4,132
+     - 52.94%
+     - 09_grade8800_start
 
 Records:
 
@@ -169,4 +180,5 @@ Records:
    06_release
    07_eco1
    08_release_1_1
+   09_grade8800_start
    bump_sweep
