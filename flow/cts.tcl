@@ -157,7 +157,7 @@ report_stage_timing $::env(RESULTS_DIR)/6_cts_tree_timing.rpt \
 
 # Repair
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 assign_domains
 
 # Detailed placement

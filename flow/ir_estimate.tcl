@@ -21,11 +21,10 @@ set report_file $::env(RESULTS_DIR)/5_ir_estimate.rpt
 
 # Power
 # Cells take their TT power at an input activity of 0.1, the RFs the
-# specification's fixed figures in place of their Liberty power. Every
-# instance then gets 1.25 times its share.
+# specification's fixed figures (rf_power) in place of their Liberty power.
+# Every instance then gets 1.25 times its share.
 set_power_activity -input -activity 0.1
 set power_margin 1.25
-set rf_power {fakeregfile_128x64 1.8e-3 fakeregfile_32x46 0.6e-3}
 set corner [sta::cmd_corner]
 set power {VDD,cells 0.0 VDD,RFs 0.0 VDD_COL,cells 0.0 VDD_COL,RFs 0.0}
 foreach inst [$block getInsts] {

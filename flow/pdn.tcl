@@ -47,13 +47,16 @@ foreach {grid domain supply origin_x origin_y} [list \
     -offset [raster 5.4 $origin_x $core_x0 10.8] -nets [list $supply VSS]
 
   # Power-only layers
-  # Each 10.8 um holds VSS at 2.0 um and two 0.92 um straps, VDD and VDD
-  # outside the region, VDD and VDD_COL in it, so that VSS has more width
-  # than the other two together. At a finer pitch pdngen drops the VDD_COL
-  # straps beside the via arrays of the other nets.
+  # Each 10.8 um holds the VSS straps and two 0.92 um straps, VDD and VDD
+  # outside the region, VDD and VDD_COL in it, so that VSS has at least the
+  # width of the other two together. At a finer pitch pdngen drops the
+  # VDD_COL straps beside the via arrays of the other nets.
   foreach {layer origin base} [list M8 $origin_y $core_y0 M9 $origin_x $core_x0] {
-    add_pdn_stripe -grid $grid -layer $layer -width 2.0 -spacing 1.0 -pitch 10.8 \
-      -offset [raster 0.0 $origin $base 10.8] -nets VSS
+    foreach strap [dict get $vss_straps $layer] {
+      lassign $strap offset width
+      add_pdn_stripe -grid $grid -layer $layer -width $width -spacing 1.0 -pitch 10.8 \
+        -offset [raster $offset $origin $base 10.8] -nets VSS
+    }
     add_pdn_stripe -grid $grid -layer $layer -width 0.92 -spacing 1.0 -pitch 10.8 \
       -offset [raster 3.6 $origin $base 10.8] -nets VDD
     add_pdn_stripe -grid $grid -layer $layer -width 0.92 -spacing 1.0 -pitch 10.8 \
@@ -195,6 +198,69 @@ foreach south_shape $top_shapes {
   }
 }
 puts "pdn: $trimmed VDD_COL straps start 1 um above the VDD straps below them"
+
+# Wider VDD and VDD_COL straps on M9
+# pdngen drops most VDD straps, without an error, when the VDD or VDD_COL
+# straps are drawn wider than 0.92 um. They are drawn at 0.92 um and widened
+# here about their centre lines, pins too, once every shape of another net
+# on M9, widened or not, is found to stay 1 um away.
+set drawn_width [dbu 0.92]
+set m9_width [dbu $m9_supply_width]
+if {$m9_width > $drawn_width} {
+  set m9_shapes {}
+  set straps {}
+  foreach net_name {VSS VDD VDD_COL} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        if {$net_name ne "VSS" && $x1 - $x0 == $drawn_width} {
+          set x0 [expr {($x0 + $x1 - $m9_width) / 2}]
+          set x1 [expr {$x0 + $m9_width}]
+          lappend straps [list $net_name $swire $box $x0 $x1]
+        }
+        lappend m9_shapes [list $net_name $x0 [$box yMin] $x1 [$box yMax]]
+      }
+    }
+  }
+
+  foreach shape $m9_shapes {
+    lassign $shape net_name x0 y0 x1 y1
+    foreach other_shape $m9_shapes {
+      lassign $other_shape other u0 v0 u1 v1
+      if {$other ne $net_name && $u0 < $x1 + $m9_space && $x0 - $m9_space < $u1
+          && $v0 < $y1 + $m9_space && $y0 - $m9_space < $v1} {
+        error "pdn: $net_name and $other shapes on M9 lie within 1 um of each other at ([um $x0], [um $y0]) with [um $m9_width] um supply straps"
+      }
+    }
+  }
+
+  foreach strap $straps {
+    lassign $strap net_name swire box x0 x1
+    set layer [$box getTechLayer]
+    set old_x0 [$box xMin]
+    set old_x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+    foreach pin [[$block findBTerm $net_name] getBPins] {
+      foreach pin_box [$pin getBoxes] {
+        if {[$pin_box getTechLayer] eq $layer && [$pin_box xMin] == $old_x0
+            && [$pin_box xMax] == $old_x1 && [$pin_box yMin] >= $y0 && [$pin_box yMax] <= $y1} {
+          set pin_y0 [$pin_box yMin]
+          set pin_y1 [$pin_box yMax]
+          odb::dbBox_destroy $pin_box
+          odb::dbBox_create $pin $layer $x0 $pin_y0 $x1 $pin_y1
+        }
+      }
+    }
+  }
+  puts "pdn: [llength $straps] VDD and VDD_COL straps widened to [um $m9_width] um on M9"
+}
 
 # M8 supply pins
 # The abstract shows every supply's M8 straps as well as its M9 pins. With

@@ -59,7 +59,7 @@ report_stage_timing $::env(RESULTS_DIR)/7_groute_timing.rpt \
 
 # Repair on global routes
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 assign_domains
 detailed_placement
 check_placement -verbose

@@ -59,6 +59,11 @@ set tap_distance 25
 # port, which sets how far ahead of its flops the RF is clocked.
 set rf_clock_stage 2
 
+# Hold repair
+# The repairs after the clock tree and on global routes keep this much hold
+# slack in hand at every corner.
+set hold_margin 5
+
 # Routing layers, within the specification's M1 to M7
 set min_signal_layer M2
 set max_signal_layer M7
@@ -69,6 +74,15 @@ set max_clock_layer M7
 set supply_voltage 0.7
 set bump_pitch 50.0
 set bump_pad 20.0
+# Fixed power of each RF, in watts, for the drop estimate
+set rf_power {fakeregfile_128x64 1.8e-3 fakeregfile_32x46 0.6e-3}
+
+# Grid
+# Straps of the power-only layers in each 10.8 um pitch: VSS as {offset
+# width} pairs in um, beside the 0.92 um VDD and VDD_COL straps at 3.6 and
+# 7.2 um, and the width to which those are widened on M9
+set vss_straps {M8 {{0.0 2.0}} M9 {{0.0 2.0}}}
+set m9_supply_width 0.92
 
 # Liberty of one corner: SS for timing, TT for power
 proc read_libraries {{corner SS}} {
