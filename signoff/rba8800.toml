@@ -58,8 +58,10 @@ input_ns = [0.0, 0.4545]
 output_ns = [0.0, 0.4545]
 
 # Bump feeds: the straps under each bump's 20 um pad, for the die and bump
-# offset of this floorplan, as written by make ir-estimate
+# offset of this floorplan, as written by make ir-estimate. The workload runs
+# clk_core at the grade's period.
 [power]
+workload = "test=workload +period_ns=0.909"
 sources.VDD = [["M9", 20.160, 42.500], ["M9", 20.160, 50.000], ["M9", 20.160, 57.500], ["M9", 9.360, 42.500], ["M9", 9.360, 50.000], ["M9", 9.360, 57.500], ["M9", 16.560, 42.500], ["M9", 16.560, 50.000], ["M9", 16.560, 57.500], ["M9", 5.760, 42.500], ["M9", 5.760, 50.000], ["M9", 5.760, 57.500], ["M9", 16.560, 142.500], ["M9", 5.760, 142.500], ["M9", 74.160, 7.500], ["M9", 63.360, 7.500], ["M9", 70.560, 7.500], ["M9", 59.760, 7.500]]
 sources.VDD_COL = [["M9", 20.160, 92.500], ["M9", 20.160, 100.000], ["M9", 20.160, 107.500], ["M9", 9.360, 92.500], ["M9", 9.360, 100.000], ["M9", 9.360, 107.500], ["M9", 74.160, 92.500], ["M9", 74.160, 100.000], ["M9", 74.160, 107.500], ["M9", 63.360, 92.500], ["M9", 63.360, 100.000], ["M9", 63.360, 107.500]]
 sources.VSS = [["M9", 23.760, 7.500], ["M9", 12.960, 7.500], ["M9", 66.960, 42.500], ["M9", 66.960, 50.000], ["M9", 66.960, 57.500], ["M9", 56.160, 42.500], ["M9", 56.160, 50.000], ["M9", 56.160, 57.500], ["M9", 66.960, 142.500], ["M9", 56.160, 142.500]]
