@@ -73,12 +73,14 @@ check-rails: $(STREAM_TECH)
 # Cases
 # The good case must pass and each bad case must fail with the fault that
 # its name gives (KIND_bad_FAULT[_DETAIL].def). The placed case must report
-# its routed-only figures as N/A.
+# its routed-only figures as N/A. A metrics case whose first line is
+# '# settings FILE' is checked with that settings file, as a speed grade is.
 PHYS_CASE_DIR := $(PHYS_DIR)/cases
 METRICS_CASE_SDC := tests/cases/metrics_case.sdc
 
 define metrics_case
-DEF_FILE=$(1) SDC_FILE=$(METRICS_CASE_SDC) REPORT_DIR=$(PHYS_CASE_DIR) RESULTS_DIR=$(PHYS_CASE_DIR) \
+FLOW_SETTINGS=$$(sed -n '1s/^# settings //p' $(1) 2>/dev/null) \
+  DEF_FILE=$(1) SDC_FILE=$(METRICS_CASE_SDC) REPORT_DIR=$(PHYS_CASE_DIR) RESULTS_DIR=$(PHYS_CASE_DIR) \
   $(OPENROAD) -threads $(THREADS) -exit -no_init checks/metrics.tcl > $(2) 2>&1
 endef
 

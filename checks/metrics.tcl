@@ -1,11 +1,16 @@
 # Outline, pins, threshold mix, layers and port-register skew of a placed or routed rba
 
+# Utilization window around the 53% target
+# These come ahead of the flow's settings, so that a speed grade can widen
+# the routed window and bound the placed design as well. Without a placed
+# bound the placed figure is reported only.
+set utilization_below 0.001
+set utilization_above 0.01
+set placed_utilization_above ""
+
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set slvt_limit 0.25
-# Routed utilization window around the 53% target
-set utilization_below 0.001
-set utilization_above 0.01
 set skew_share 0.05
 
 foreach name {DEF_FILE SDC_FILE} {
@@ -61,7 +66,12 @@ set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 set low [expr {$target_utilization - $utilization_below}]
 set high [expr {$target_utilization + $utilization_above}]
 set limit "[percent $low] to [percent $high], routed"
-if {!$routed} {
+if {!$routed && $placed_utilization_above ne ""} {
+  set placed_high [expr {$target_utilization + $placed_utilization_above}]
+  set limit "at most [percent $placed_high], placed"
+  result utilization [percent $utilization] $limit \
+    [expr {$utilization <= $placed_high + 1e-9 ? "PASS" : "FAIL"}]
+} elseif {!$routed} {
   result utilization [percent $utilization] $limit "N/A, reported only before routing"
 } elseif {$utilization >= $low - 1e-9 && $utilization <= $high + 1e-9} {
   result utilization [percent $utilization] $limit PASS
