@@ -9,6 +9,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
 HANDOFF_CORNERS ?= SS FF
 HANDOFF_SDC_MODES ?= func coloff shift
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_TIMEOUT ?= 1800
 YOSYS ?= yosys
 LANES ?= 7
@@ -99,14 +100,14 @@ check-handoff-lib:
 # SDC
 # Each resolved SDC is read with a plain read_sdc in a fresh session on the
 # routed design and must time the same endpoints and ports as the project's
-# constraints of its mode, to within 1 ps of slack.
+# constraints of its mode (those in HANDOFF_SDC_DIR), to within 1 ps of slack.
 check-handoff-sdc:
 	$(call handoff_need,$(HANDOFF_SDC_MODES:%=$(HANDOFF_DIR)/sdc/rba_%.sdc) $(HANDOFF_LAYOUT))
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_REFERENCE_DIR)
 	@$(if $(HANDOFF_REUSE_REFERENCE),,for mode in $(HANDOFF_SDC_MODES); do \
 	  table=$(HANDOFF_REFERENCE_DIR)/sdc_$${mode}_project.txt; rm -f $$table; \
 	  PROJECT_SDC=1 DEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.def SPEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.spef \
-	    SDC_FILE=constraints/rba_$$mode.sdc TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
+	    SDC_FILE=$(HANDOFF_SDC_DIR)/rba_$$mode.sdc TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
 	    $(call handoff_openroad,checks/handoff_sdc.tcl,$(HANDOFF_REFERENCE_DIR)/sdc_$${mode}_project.log); \
 	done)
 	@status=0; for mode in $(HANDOFF_SDC_MODES); do \

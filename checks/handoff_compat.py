@@ -159,7 +159,19 @@ def first_shape_difference(base, new, dbu):
     return f"same shapes in other ports ({len(base)} ports against {len(new)})"
 
 
-def compare_lef(base, new):
+def layer_counts(ports):
+    """Rectangles and polygons of a pin by layer, as text."""
+    counts = {}
+    for port in ports:
+        for layer, kind, values in port:
+            if kind in ("RECT", "POLYGON"):
+                counts[layer] = counts.get(layer, 0) + 1
+    total = sum(counts.values())
+    layers = ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))
+    return f"{total} shapes ({layers or 'none'})"
+
+
+def compare_lef(base, new, supply_shapes="check"):
     dbu = base["dbu"]
     if new["dbu"] != dbu:
         fail("macro", f"DATABASE MICRONS {new['dbu']}, base {dbu}")
@@ -200,6 +212,7 @@ def compare_lef(base, new):
           f"and other attributes ({len(new_pins)} in the new LEF)")
 
     # Port shapes, signal and supply pins apart
+    # A release with a grid of its own reports its supply shapes instead.
     counts = {}
     first = None
     for pin in common:
@@ -210,6 +223,10 @@ def compare_lef(base, new):
         equal = shapes if old == now else 0
         total, same = counts.get(group, (0, 0))
         counts[group] = (total + shapes, same + equal)
+        if group == "supply" and supply_shapes == "report":
+            verdict = "equal" if old == now else "differ, reported only"
+            print(f"handoff compat: supply {pin} {layer_counts(now)}, base {layer_counts(old)}: {verdict}")
+            continue
         if old != now and first is None:
             first = f"pin {pin}: {first_shape_difference(old, now, dbu)}"
     if first:
@@ -254,6 +271,8 @@ def main():
     parser.add_argument("--base-pins", required=True, help="pin order of the released block")
     parser.add_argument("--pins", required=True, help="pin order of the new release")
     parser.add_argument("--macro", default="rba")
+    parser.add_argument("--supply-shapes", choices=("check", "report"), default="check",
+                        help="hold the supply pins' shapes to the base, or only report how they differ")
     args = parser.parse_args()
 
     for path in (args.base_lef, args.lef, args.base_pins, args.pins):
@@ -271,12 +290,14 @@ def main():
         except (LefError, StopIteration, ValueError, IndexError) as error:
             fail("format", f"{path}: {error or 'unexpected end of file'}")
     if len(lefs) == 2:
-        compare_lef(*lefs)
+        compare_lef(*lefs, supply_shapes=args.supply_shapes)
     compare_order(args.base_pins, args.pins)
 
     for line in failures:
         print(line)
-    if not failures:
+    if not failures and args.supply_shapes == "report":
+        print("handoff compat: the abstract and pin order equal the base, with the supply shapes reported only")
+    elif not failures:
         print("handoff compat: the abstract and pin order equal the base")
     sys.exit(1 if failures else 0)
 
