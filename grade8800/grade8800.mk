@@ -54,3 +54,17 @@ g8800-eq-synth: $(G8800_SYN)/rba.v
 g8800-eq-final: $(G8800_SYN)/rba.v
 	$(G8800_MAKE) final
 	$(call equivalence,final,$(G8800_FLOW)/6_final.v)
+
+# Drop estimate on the placed design, and its bump-grid sweep for the runs
+# record
+.PHONY: g8800-ir-estimate g8800-bump-sweep
+
+g8800-ir-estimate: g8800-synth
+	$(G8800_MAKE) ir-estimate
+
+g8800-bump-sweep: g8800-ir-estimate
+	python3 scripts/bump_sweep.py $(G8800_FLOW)/5_ir_estimate.rpt \
+	  --title "Drop estimate by bump-grid offset, speed grade 8800" > runs/bump_sweep_8800.rst
+
+include grade8800/grade8800_checks.mk
+include grade8800/grade8800_handoff.mk

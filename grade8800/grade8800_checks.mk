@@ -1,0 +1,38 @@
+# Own checks and sign-off of speed grade 8800
+
+G8800_PHYS := $(G8800_DIR)/phys
+G8800_CHECKS := $(G8800_DIR)/checks
+G8800_SIGNOFF := $(G8800_DIR)/signoff
+
+# The metrics read the grade's settings for its utilization bounds, and time
+# the port registers under its own constraints
+G8800_METRICS := PHYS_DIR=$(G8800_PHYS) METRICS_SDC=$(G8800_SDC_DIR)/rba_func.sdc \
+  FLOW_SETTINGS=$(G8800_SETTINGS)
+
+.PHONY: g8800-own-checks g8800-check-metrics-place signoff-g8800 signoff-g8800-function signoff-g8800-early
+
+# Final netlist and layout: the gate-level checks of release 1.1, then the
+# metrics and the rail check
+g8800-own-checks:
+	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(G8800_FLOW)/6_final.v CHECK_DIR=$(G8800_CHECKS)
+	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(G8800_FLOW)/6_final.def \
+	  LAYOUT_GDS=$(G8800_FLOW)/6_final.gds $(G8800_METRICS)
+
+# Utilization and the floorplan's metrics at global placement
+g8800-check-metrics-place:
+	$(MAKE) check-metrics LAYOUT_DEF=$(G8800_FLOW)/5_place.def $(G8800_METRICS)
+
+# Sign-off
+# The RF views are reached through the views target, because RF_VIEWS is
+# set only after this file is read.
+signoff-g8800-function: $(ECO1_DIR)/design.json
+	$(SIGNOFF) run signoff/rba8800.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(G8800_SIGNOFF)/function
+
+signoff-g8800-early: g8800-place views
+	$(SIGNOFF) run signoff/rba8800.toml --early $(G8800_FLOW)/5_place.def -j $(THREADS) \
+	  --out $(G8800_SIGNOFF)/early
+
+signoff-g8800: g8800-final views
+	$(SIGNOFF) run signoff/rba8800.toml -j $(SIGNOFF_THREADS) --out $(G8800_SIGNOFF)/rba8800; \
+	  status=$$?; $(MAKE) g8800-own-checks || status=1; exit $$status
