@@ -37,11 +37,11 @@ signoff-function:
 signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba.toml --early $(BUILD)/flow/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: for each release, the flow to GDS,
-# the sign-off command, then the project's own checks of the final layout.
-# The verdicts are the command's; an own check that fails fails the target
-# too. Release 1.0 is built first, since ECO 1 starts from its routed
-# database.
+# Whole sign-off from a clean checkout: for each release and speed grade,
+# the flow to GDS, the sign-off command, then the project's own checks of
+# the final layout. The verdicts are the command's; an own check that fails
+# fails the target too. Release 1.0 is built first, since ECO 1 starts from
+# its routed database, and speed grade 8800 comes last, from ECO 1's sources.
 SIGNOFF_THREADS ?= 8
 
 signoff: $(RF_VIEWS)
@@ -49,6 +49,7 @@ signoff: $(RF_VIEWS)
 	status=0; \
 	  $(MAKE) signoff-rba || status=1; \
 	  $(MAKE) signoff-eco1 || status=1; \
+	  $(MAKE) signoff-g8800 || status=1; \
 	  exit $$status
 
 signoff-rba: final $(RF_VIEWS)
