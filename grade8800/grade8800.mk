@@ -66,5 +66,13 @@ g8800-bump-sweep: g8800-ir-estimate
 	python3 scripts/bump_sweep.py $(G8800_FLOW)/5_ir_estimate.rpt \
 	  --title "Drop estimate by bump-grid offset, speed grade 8800" > runs/bump_sweep_8800.rst
 
+# Setup and hold by path class on the grade's routed layout, with its own
+# constraints
+.PHONY: g8800-timing-classes
+
+g8800-timing-classes:
+	$(MAKE) timing-classes TIMING_SDC_DIR=$(G8800_SDC_DIR) TIMING_DEF=$(G8800_FLOW)/6_final.def \
+	  TIMING_SPEF=$(G8800_FLOW)/6_final.spef TIMING_DIR=$(G8800_DIR)/timing
+
 include grade8800/grade8800_checks.mk
 include grade8800/grade8800_handoff.mk

@@ -7,7 +7,7 @@ G8800_SIGNOFF := $(G8800_DIR)/signoff
 # The metrics read the grade's settings for its utilization bounds, and time
 # the port registers under its own constraints
 G8800_METRICS := PHYS_DIR=$(G8800_PHYS) METRICS_SDC=$(G8800_SDC_DIR)/rba_func.sdc \
-  FLOW_SETTINGS=$(G8800_SETTINGS)
+  FLOW_SETTINGS=grade8800/checks.tcl
 
 .PHONY: g8800-own-checks g8800-check-metrics-place signoff-g8800 signoff-g8800-function signoff-g8800-early
 

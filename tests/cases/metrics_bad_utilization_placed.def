@@ -1,4 +1,4 @@
-# settings grade8800/settings.tcl
+# settings grade8800/checks.tcl
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
