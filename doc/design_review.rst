@@ -261,3 +261,125 @@ and 578 ps out before derates), the derivation of 2.4% from 3% at 1.25
 times the power, a latency of six to eight cycles, the output buffer's
 throughput, and the timing of the isolation synchronizer against the
 four-cycle rule.
+
+Speed grade 8800
+----------------
+
+The section Speed grade 8800 of the Plan of rba was checked against the
+requirements and the grade's limits before a layout of the grade relied on
+it. Concrete cases were worked through it: the workload's power and drop at
+1.1 GHz on 1.0's grid, the RF paths under the grade's derate, the cells that
+timing may add on a fixed outline, and the planned cell count. Severity is
+judged as above. Where the grade's release sign-off covers a finding, its
+figures are in the runs record. A second, independent reading of the
+section, given only the requirements, the grade's limits and the Plan, found
+four more faults, 19 to 22, each fixed in the Plan or the checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - At 1.1 GHz the workload draws about 32.0 mW, with the RFs at
+       20.58 mW (2.2 and 0.74 mW each) and 1.0's 9.34 mW of logic scaled by
+       1100 / 900. On 1.0's grid the ``VSS`` drop scales from 1.91% to
+       2.33% against 2.4%, which leaves about 0.9 mW for the sizing, hold
+       buffers and SLVT that timing needs. Sign-off on 1.1's layout at
+       1.1 GHz reads 2.33%.
+     - high
+     - The grid is changed before a layout relies on it. ``VSS`` gets
+       3.2 um straps on M9 and a second, 0.64 um strap on M8 in every
+       10.8 um pitch, and ``VDD`` and ``VDD_COL`` are widened to 1.6 um on
+       M9. The pitch, strap centres and bump feeds are unchanged, and the
+       bumps stay at 1.0's offset of (15, 0) um.
+     - Sign-off's drop on the grade's final layout at (15, 0) um, in the
+       grade's release sign-off (1.62% on ``VSS`` at 32.25 mW on the first
+       layout with this grid), the drop estimate on the placed design
+       (``make g8800-ir-estimate``) and the grade's bump sweep (``make
+       g8800-bump-sweep``).
+   * - 16
+     - The 50% early derate halves the RF's clock-to-output to 109 ps. With
+       the RF clocks two stages below the clock port, as in 1.0, 1,152 of
+       the 1,232 read-data endpoints of 1.1 fail hold at SS by up to
+       49.9 ps, at 909 ps and at 900 MHz alike. Hold buffers on every read
+       bit would cost area and drop. With the late derate and the shorter
+       cycle the RF inputs fail setup by up to 12.7 ps.
+     - high
+     - The RF clock buffers hang four stages below the port
+       (``rf_clock_stage``), which clocks the RFs later, within the window
+       that the RF inputs' hold at FF leaves. Release 1.1 keeps its own 10%
+       derate and is not changed.
+     - Sign-off's setup and hold on the grade at SS and FF, in the grade's
+       release sign-off. For 1.1, the runs record, Speed grade 8800: release
+       1.1 at 909 ps, which times it under the 50% derate at both periods.
+   * - 17
+     - On a fixed outline every cell that timing adds raises utilization.
+       1.0's window of 52.9% to 54%, checked only once routed, would either
+       fail the grade late or leave it unbounded at global placement, where
+       each timing fix is judged.
+     - medium
+     - The specification's 53% stands, and growth for timing is allowed up
+       to 55% of the core, about 4% more used area. The metrics check holds
+       the routed layout to 52.9% to 55%, and the placed design to 52.5%
+       (finding 21).
+     - ``make g8800-check-metrics-place`` on the placed design, also in CI,
+       and the metrics check of ``make g8800-own-checks`` on the final
+       layout, in the grade's release sign-off.
+   * - 18
+     - The grade's limits plan 45,000 cells, and sign-off's size check lets
+       the synthesized netlist hold 1.5 times that (67,500, buffers and ties
+       aside). The check sees only the synthesized netlist, about 21,900
+       cells at 909 ps, so it cannot catch the cells that sizing, buffering
+       and hold repair add in the layout.
+     - low
+     - The setting stays twice the 22,447 cells synthesized at seven lanes,
+       as 1.0's ceiling of 50,000 was about twice, and the growth in the
+       layout is bounded by utilization (finding 17).
+     - Sign-off's size check in the grade's release sign-off, and the
+       metrics checks of finding 17.
+   * - 19
+     - The merge loop's step table still allows 70 um a leg, from six
+       lanes. At seven lanes lane 6's band centre lies 75 um from the
+       merge, so the loop through lane 6 has about 150 um of wire and the
+       steps add up to about 449 ps, not 440 ps.
+     - low
+     - The Plan gives the seven-lane figure and judges the loop by
+       sign-off's slack, not by the table.
+     - Sign-off's setup slack on the grade, in the grade's release
+       sign-off.
+   * - 20
+     - The loop's allowance of 5% of the period for the derates shrinks to
+       45 ps at 909 ps, while the clock latency does not. Lane 6 in the
+       region's branch and lane 0 in the always-on branch part near the
+       root, so 5% OCV costs up to 31 ps on the clocks and about 21 ps on
+       the data, about 52 ps.
+     - low
+     - The Plan states the shortfall and leaves the loop to sign-off's
+       timer, which derates both clock paths and the data.
+     - Sign-off's setup slack on the grade, in the grade's release
+       sign-off.
+   * - 21
+     - A bound of 55% at global placement cannot hold the routed 55%. The
+       clock tree, hold buffers and repair come after global placement, and
+       on 1.0 they added 4.4 points of the core, so a placement at 54.9%
+       would route near 58%, and only ``make signoff`` would show it.
+     - low
+     - The placed design is held to 52.5%, the routed bound less the 2.5
+       points that the grade grew from global placement to the routed
+       layout (51.1% to 53.6%). The check's own settings
+       (``grade8800/checks.tcl``) carry the bound.
+     - ``make g8800-check-metrics-place``, also in CI, and its case
+       ``metrics_bad_utilization_placed``, which fails.
+   * - 22
+     - The Plan called 50,000 cells a ceiling, while the grade's section
+       said the size check allows 1.5 times the setting, so the two
+       sections gave different bounds for the same key.
+     - low
+     - The Plan states the rule once: the cell count in the limits is the
+       planned size, and the size check allows 1.5 times it.
+     - Sign-off's size check in the grade's release sign-off.

@@ -16,7 +16,9 @@ lane count is the parameter ``LANES``, which may be 5 to 7. It is 7 in this
 release, the count nearest the planned size after the first synthesis (runs
 record, First synthesis and the lane count). Lanes 3 to 6, with their RFs,
 sit in the placement region ``PD_COL`` on the switched rail ``VDD_COL``.
-Everything else is on ``VDD``. Both rails are 0.7 V.
+Everything else is on ``VDD``. Both rails are 0.7 V. The speed grade
+``rba8800`` runs the same function at 1.1 GHz beside a DDR5-8800 channel, as
+described under Speed grade 8800.
 
 What is seen at the ports and registers is specified in the Interface of rba,
 and this plan does not repeat it. Here we explain how the block is built,
@@ -981,12 +983,250 @@ leaves about 4.2 um between itself and its neighbours in the column, and a
 value RF, at 33.6 um, spans 1.6 bands and needs the three columns described
 under Floorplan.
 
+Speed grade 8800
+----------------
+
+The block has a second speed grade, ``rba8800``, for the DDR5-8800 channel
+of the chip's next part, whose 1:4 controller clock is 1.1 GHz (909 ps). It
+is release 1.1's function, with no change to the RTL or the testbench. The
+grade is synthesized from release 1.1's sources with its own constraints
+(``constraints/rba8800``) and laid out again by the same flow, with the
+settings in ``grade8800/settings.tcl``, on 1.0's outline of 94.176 by
+150.660 um and with the same signal pins in the same order. Either grade
+therefore fits the same slot on the chip. Latency and throughput are counted
+in cycles and stay as above. ``make g8800-final`` builds the layout in its
+own folder, and sign-off reads ``signoff/rba8800.toml`` with the grade's own
+locked limits. Release 1.1 remains the DDR5-7200 part.
+
+Period and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The abutting decoder and reader keep their share of the cycle, 40% before
+the lane inputs and 45% after the lane outputs, as 445 and 500 of 1,111 ps
+do. At 909 ps that is 364 and 409 ps, rounded up to 365 and 410 ps against
+this block. The uncertainty holds jitter and margin, so it stays as it was.
+
+=================================================  ===========  ===========
+Budget                                             1.0 and 1.1  ``rba8800``
+=================================================  ===========  ===========
+``clk_core`` period                                1,111 ps     909 ps
+setup and hold uncertainty                         33 and 8 ps  33 and 8 ps
+before the lane inputs                             445 ps       365 ps
+after the lane outputs                             500 ps       410 ps
+input path in the block (period - input - 33)      633 ps       511 ps
+output path in the block (period - output - 33)    578 ps       466 ps
+scan ports in ``func`` and ``coloff``              555 ps       454.5 ps
+APB ports                                          5 ns         5 ns
+``pclk`` and scan shift period                     10 ns        10 ns
+RF derate, early and late                          10%          50%
+=================================================  ===========  ===========
+
+Inside the block an input path loses 122 ps and an output path 112 ps, less
+than the 202 ps of the period, because the neighbours give up part of
+theirs. Timed at 909 ps, release 1.1's layout keeps +47.1 ps on its worst
+lane input and +53.4 ps on its worst output (runs record, Speed grade 8800:
+release 1.1 at 909 ps). Port paths are judged with sign-off's timer or with
+OpenROAD on the DEF, which agree. The router's own timer reads the outputs
+29 to 51 ps low (Tools, on the timing of the routed block).
+
+The RFs have only a typical timing view, and the kit's flops and buffers are
+1.35 to 1.56 times slower at SS than at TT. A 10% derate would credit the
+RFs with speed that the slow corner does not have, so the grade derates them
+by 50%, early and late. The RF's clock-to-output of 218 ps (typical, into
+its load) then reads 327 ps for setup and 109 ps for hold. Every RF figure
+remains an estimate.
+
+Merge loop
+~~~~~~~~~~
+
+The loop's structure is unchanged, and the merge stays where the floorplan
+puts it. Its budget, worked as under Merge loop timing:
+
+==============================================  ============  ============
+Figure                                          1,111 ps      909 ps
+==============================================  ============  ============
+period less setup uncertainty                   1,078 ps      876 ps
+less 5% of the period for the derates           1,020 ps      831 ps
+step budget of the loop                         440 ps        440 ps
+worst loop slack on a routed layout             +210 ps, 1.0  -2.6 ps, 1.1
+==============================================  ============  ============
+
+The step budget still fits, but the loop as built is about twice as long. At
+1,111 ps it took about 1,078 - 210 = 868 ps, which leaves nearly nothing at
+909 ps. On 1.1's layout the worst loop path runs from lane 6's
+``head_ready`` to a counter bit of lane 0. That netlist was synthesized for
+1,111 ps, so the loop's gates are small and mostly RVT. The decision leaves
+the merge through an AND3x1 at a 109 ps slew, and the count and pointer
+updates at the lane end are chains of AND2 cells. Synthesis at 909 ps sizes
+these for the new period, and that is what closes the loop. On the grade's
+first routed layout the whole block has +23.7 ps of setup at SS, so the loop
+has at least that. The worst path of 1.1 at 909 ps (-44.0 ps) lies outside
+the loop, in the ripple carry of an offset counter, and is also left to
+synthesis.
+
+The step table dates from six lanes and is not a close bound at 909 ps. At
+seven lanes lane 6's band centre lies 75 um from the merge, so its two legs
+take about 129 ps and the steps add up to about 449 ps. The allowance of 5%
+of the period for the derates (45 ps) also falls short of the 5% OCV on a
+loop whose launch and capture clocks part near the root, as lane 6 in the
+region's branch and lane 0 in the always-on one do: up to 31 ps on the
+clocks and about 21 ps on the data, about 52 ps. The loop is therefore
+judged by sign-off's own slack, which applies the OCV to both clock paths
+and the data, and not by this table.
+
+Power at 1.1 GHz
+~~~~~~~~~~~~~~~~
+
+The RFs' fixed figures scale with the clock, from 1.8 and 0.6 mW to 2.2 and
+0.74 mW (times 1100 / 900). Seven lanes then count 20.58 mW of RF power,
+8.82 mW on ``VDD`` and 11.76 mW on ``VDD_COL``. The logic's power is nearly
+all dynamic (leakage is about 0.01 mW), so at the same activity per cycle it
+scales by 1100 / 900 as well. Sign-off measures it on ``test=workload
++period_ns=0.909``, which runs ``clk_core`` at the grade's period. That is
+sign-off's own power run on the final netlist. The testbench takes the
+period as a plusarg, and its list of runs is release 1.1's, unchanged. The
+measured columns are sign-off's power check on each routed layout.
+
+===============  ==============  ==============  ==============  ===========
+Part (mW)        1.0 at 900 MHz  1.0 scaled to   1.1 at 1.1 GHz  grade, first
+                                 1.1 GHz                         layout
+===============  ==============  ==============  ==============  ===========
+RFs              16.84           20.58           20.62           20.63
+clock tree       2.30            2.82            2.81            2.74
+sequential       4.40            5.37            5.33            5.34
+combinational    2.64            3.23            3.13            3.44
+total            26.18           32.00           31.90           32.14
+===============  ==============  ==============  ==============  ===========
+
+Drop and the grid
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 signs off with 1.910% on ``VSS`` at 26.18 mW. ``VSS`` carries
+the whole block's current, so on the same grid and placement its drop scales
+with the total power, to 1.910 x 32.00 / 26.18 = 2.33% at 1.1 GHz. The
+limit of 2.4% is reached at 26.18 x 2.4 / 1.910 = 32.9 mW. That leaves
+about 0.9 mW, 8% of the logic's power, for all the sizing, hold buffers and
+SLVT that the shorter cycle needs. We did not want timing closure to wait on
+that margin, so the grid change was planned from the start. Sign-off's drop
+at the workload's power, with the bumps at 1.0's offset of (15, 0) um and
+``VSS`` on the corner site, is:
+
+=======================  =====  ========  =======  ===========  =======
+Layout                   Grid   Power     ``VDD``  ``VDD_COL``  ``VSS``
+=======================  =====  ========  =======  ===========  =======
+1.0 at 900 MHz           1.0    26.18 mW  1.27%    1.45%        1.91%
+1.1 at 1.1 GHz           1.0    31.90 mW  1.55%    1.76%        2.33%
+grade, first layout      1.0    32.14 mW  1.19%    1.66%        2.12%
+grade                    grade  32.25 mW  1.30%    1.52%        1.62%
+=======================  =====  ========  =======  ===========  =======
+
+1.1's layout drops exactly as the scaling predicts. The grade's first layout
+reads lower, with its worst ``VSS`` point at a different clock buffer, but a
+margin that moves with the tree's buffers cannot be budgeted.
+
+On 1.0's grid about two thirds of the ``VSS`` drop lies on M8 and M9,
+between the three ``VSS`` bumps at (15, 0), (65, 50) and (65, 150) um and
+the region's north-west. Halving one layer's resistance at a time on the
+grade's first layout lowered the worst ``VSS`` drop by 3.2 mV for M9,
+2.5 mV for M8, 1.5 mV for M5 and M6 and 1.0 mV for M1 and M2, so the top
+two layers are where added width pays. The grade's straps in each 10.8 um
+pitch are:
+
+=====  =====================  ============  ===============
+Layer  Net                    1.0           ``rba8800``
+=====  =====================  ============  ===============
+M9     ``VSS``                2.0 um        3.2 um
+M9     ``VDD``, ``VDD_COL``   0.92 um each  1.6 um each
+M8     ``VSS``                2.0 um        2.0 and 0.64 um
+M8     ``VDD``, ``VDD_COL``   0.92 um each  0.92 um each
+=====  =====================  ============  ===============
+
+``VSS`` keeps at least the width of the other two rails together, 3.2
+against 3.2 um on M9 and 2.64 against 1.84 um on M8. The second M8 ``VSS``
+strap lies midway between the ``VDD`` and ``VDD_COL`` straps. The pitch,
+the strap centres, the straps on M1 to M7 and the bump feeds are those of
+1.0. With this grid the worst drop is 1.62% on ``VSS``, and the limit would
+be reached near 48 mW, so the drop no longer bounds the sizing. The sweep of
+bump offsets on the grade's drop estimate (``make g8800-bump-sweep``) still
+ranks (15, 0) um the best offset of its phase, so the chip keeps 1.0's
+offset. The supply pins widen with their straps on M9, and the M8 ``VSS``
+pin has 91 shapes instead of 45. The signal pins do not change.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in 1.0 apart from the RF clocks, and its latency does
+not shrink with the period. Sign-off's clocks check gives, for the
+``clk_core`` port registers at SS in ``func``:
+
+=====================================  ========  ===================
+Figure                                 1.0       grade, first layout
+=====================================  ========  ===================
+mean arrival                           315.5 ps  312.3 ps
+mean arrival as a share of the period  28%       34%
+worst register from the mean           10.7 ps   30.3 ps
+limit, 5% of the period                55.6 ps   45.5 ps
+=====================================  ========  ===================
+
+With 5% OCV, a launch and a capture flop whose clock paths part near the
+root lose up to 10% of that latency, about 31 ps, which is now 3.4% of the
+cycle. The region's branch and the always-on branch share little of the
+tree. On 1.1's layout the region's leaves arrive 55 ps ahead of the leaf of
+``u_iso_sync``, one of the three causes of the merge paths that failed at
+909 ps.
+
+In 1.0 each RF's clock buffer hangs two stages below the clock port
+(``rf_clock_stage``), so the RF is clocked about 90 ps ahead of its flops at
+FF, which its 50 ps input hold needs. With the 50% early derate the RF's
+clock-to-output reads 109 ps, and on 1.1's layout 1,152 of the 1,232
+read-data endpoints fail hold at SS, by up to 49.9 ps. This comes from the
+derate alone and happens at 900 MHz too. The read data needs the RF clock
+at least 50 ps later at SS, and the write inputs' hold at FF allows up to
+about 80 ps (runs record, Speed grade 8800: release 1.1 at 909 ps). The
+grade hangs the RF buffers four stages below the port. Hold repair after
+the clock tree then adds 2,146 buffers instead of 4,955 at two stages (1.0:
+1,694), and the RF input setup, which failed by 12.7 ps on 1.1 at 909 ps,
+passes.
+
+Hold, SLVT and area
+~~~~~~~~~~~~~~~~~~~
+
+Hold at FF does not depend on the period, apart from the RF paths above.
+Release 1.1 signs off at +6.4 ps. The grade's first layout, repaired with
+5 ps in hand by the router's timer, signed off at +1.4 ps, because sign-off's
+own extraction reads FF hold about 5 ps lower. The grade therefore repairs
+hold with 8 ps in hand (``hold_margin``). At 10 ps the added buffers
+overflowed a global-routing edge beside the level RFs.
+
+SLVT is used only where a path needs it, and every run reports the share.
+Release 1.1 has 2.1% (569 of 27,412 cells). Synthesis at 909 ps gives 3.3%,
+and the grade's first layout 3.9% (1,093 of 27,692), so about 5,800 more
+cells could change threshold before the 25% limit.
+
+The outline is fixed, so the core stays 13,150 um2. The specification's 53%
+stands, and the cells may grow for timing up to 55% of the core. Two points
+of the core are 263 um2, about 4% of the used area, and since the RFs do not
+grow that is about 6% of 1.0's 4,278 um2 of cells and taps. The cells grew by 2.5 points from global placement to the routed
+layout (51.1% to 53.6% on the release layout), mostly in the clock tree and
+hold buffers, so the metrics check holds the placed design to at most 52.5%
+and the routed layout to 52.9% to 55%. A placement that passes can then
+still route within 55%. The grade's first routed layout is at 53.3% (1.0:
+52.92%), on a die of 14,189 um2 against the limit of 14,200 um2.
+
+The cell count in the grade's limits, 45,000, is a setting of the planned
+size, twice the 22,447 synthesized at seven lanes, as 1.0's 50,000 is.
+Sign-off's size check lets the synthesized netlist hold 1.5 times the
+setting, buffers and ties aside. Synthesis at 909 ps
+gives about 21,900 cells, close to 1.1's count at 1,111 ps. The size check
+bounds only the netlist, and the cells that timing adds in the layout are
+bounded by utilization.
+
 Limits and checks
 -----------------
 
 The locked limits hold the clock periods and uncertainty by mode, the port
-budgets, a ceiling of 50,000 cells (about twice the 22,447 synthesized at
-seven lanes), the drop limit of 2.4%, the routing layers (signals up to M7,
+budgets, a planned size of 50,000 cells (about twice the 22,447 synthesized
+at seven lanes, which sign-off's size check allows 1.5 times over), the drop limit of 2.4%, the routing layers (signals up to M7,
 power up to M9), the RF power, two goals from the testbench and one for the
 outline:
 
