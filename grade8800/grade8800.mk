@@ -74,5 +74,13 @@ g8800-timing-classes:
 	$(MAKE) timing-classes TIMING_SDC_DIR=$(G8800_SDC_DIR) TIMING_DEF=$(G8800_FLOW)/6_final.def \
 	  TIMING_SPEF=$(G8800_FLOW)/6_final.spef TIMING_DIR=$(G8800_DIR)/timing
 
+# Layout picture of the grade for the documents, cut to eight colours
+.PHONY: g8800-picture
+
+g8800-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G8800_FLOW)/6_final.def PICTURE=$(G8800_FLOW)/6_final.png \
+	  $(OPENROAD) -no_splash -no_settings -gui -exit flow/picture.tcl
+	convert $(G8800_FLOW)/6_final.png -resize 75% -colors 8 doc/layout_8800.png
+
 include grade8800/grade8800_checks.mk
 include grade8800/grade8800_handoff.mk
