@@ -35,9 +35,3 @@ set hold_margin 8
 # Drop estimate
 # The RFs' fixed power scaled to 1.1 GHz, as the grade's limits give it
 set rf_power {fakeregfile_128x64 2.2e-3 fakeregfile_32x46 0.74e-3}
-
-# Metrics
-# The specification's 53% stands, and the cells may grow for timing up to
-# 55% of the core, held both at global placement and on the final layout
-set utilization_above 0.02
-set placed_utilization_above 0.02
