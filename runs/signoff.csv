@@ -16,6 +16,23 @@ rba,setup_slack_ns,0.16513
 rba,synth_cells,22447
 rba,timed_endpoints,49268
 rba,wire_length_um,176000
+rba8800,bench_latency_cycles,6
+rba8800,bench_workload_cycles,3998
+rba8800,bench_workload_records,1999
+rba8800,cell_area_um2,4217.63
+rba8800,core_area_um2,13149.5
+rba8800,cycles_per_record,2
+rba8800,die_area_um2,14188.6
+rba8800,excepted_endpoints,20604
+rba8800,exceptions,14
+rba8800,hold_slack_ns,0.006896
+rba8800,max_delays_ns,10.909
+rba8800,period_ns,0.909
+rba8800,power_mw,32.2602
+rba8800,setup_slack_ns,0.020819
+rba8800,synth_cells,21906
+rba8800,timed_endpoints,49270
+rba8800,wire_length_um,191466
 rba_eco1,bench_latency_cycles,6
 rba_eco1,bench_workload_cycles,3998
 rba_eco1,bench_workload_records,1999
