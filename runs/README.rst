@@ -167,6 +167,39 @@ cause and what followed.
      - 4,132
      - 52.94%
      - 09_grade8800_start
+   * - Speed grade 8800, second layout (1.0's grid)
+     - ``b57e4c5``, RF clocks four stages down
+     - sign-off passes every check but the record; VSS drop 2.12%
+     - +23.7
+     - 0
+     - +1.4
+     - 0
+     - 0 judged
+     - 4,173
+     - 53.3%
+     - 10_grade8800
+   * - Speed grade 8800, new grid, 10 ps hold margin
+     - ``c7d480b``, hold margin 10 ps
+     - global route, one gcell edge over by one track
+     - n/a
+     - n/a
+     - n/a
+     - 1 edge
+     - n/a
+     - n/a
+     - n/a
+     - 10_grade8800
+   * - Speed grade 8800, new grid, 8 ps hold margin
+     - ``3bc7f21``
+     - SIGNOFF PASS, recorded as ``rba8800``
+     - +20.8
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 4,218
+     - 53.59%
+     - 10_grade8800
 
 Records:
 
@@ -181,4 +214,6 @@ Records:
    07_eco1
    08_release_1_1
    09_grade8800_start
+   10_grade8800
    bump_sweep
+   bump_sweep_8800
