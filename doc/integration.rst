@@ -34,6 +34,88 @@ the APB inputs that feed the new gates keep 4.0 ns of setup margin. A chip
 built with 1.0's views can take 1.1's without any change to its floorplan
 or routing, and ``make eco1-handoff`` writes them under the same names.
 
+Release 2.0 adds speed grade 8800, the same function at 1.1 GHz on the same
+outline and signal pins, described in the next section. It is a second part,
+not a change to 1.1.
+
+Speed grade 8800
+----------------
+
+Speed grade 8800 (``rba8800``) is release 1.1's function for a DDR5-8800
+channel, whose 1:4 controller clock is 1.1 GHz. It has the same RTL and
+testbench as 1.1, and is synthesized and laid out again for ``clk_core`` at
+909 ps. Its outline (94.176 by 150.660 um), its 1,446 signal pins and its
+pin order are 1.0's, so either grade fits the same slot, and ``make
+g8800-check-handoff`` compares its LEF abstract and pin order with 1.0's.
+Release 1.1 stays the DDR5-7200 part. Everything below this section
+describes 1.0 and 1.1, and this section gives what differs for the grade.
+
+``make g8800-handoff`` writes the grade's views into ``build/g8800/handoff``
+under the names of 1.0's. Its resolved SDC files carry the grade's clocks
+and port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 and 1.1
+     - ``rba8800``
+   * - ``clk_core``
+     - 1.111 ns
+     - 0.909 ns
+   * - ``in_*`` inputs, input delay
+     - 445 ps
+     - 365 ps
+   * - ``in_*`` readys and ``out_*``, output delay
+     - 500 ps
+     - 410 ps
+   * - ``scan_*`` in ``func`` and ``coloff``
+     - 555 ps
+     - 454.5 ps
+   * - APB, ``pclk`` and scan shift
+     - as 1.0
+     - as 1.0
+   * - RF derate, early and late
+     - 10%
+     - 50%
+   * - port registers' mean clock arrival at SS, worst spread
+     - 315.5 ps, 10.7 ps
+     - 280.5 ps, 34.8 ps (limit 45.45 ps)
+
+The decoder and the reader keep 40% and 45% of the cycle, as with 1.0.
+Uncertainty (33 ps setup, 8 ps hold), derates, drivers and loads are 1.0's.
+
+The supply pins keep their centres and layers but not their widths. On M9
+the ``VSS`` straps are 3.2 um wide (2.0 um in 1.0) and the ``VDD`` and
+``VDD_COL`` straps 1.6 um (0.92 um). On M8 each 10.8 um pitch gains a
+second ``VSS`` strap of 0.64 um at 5.4 um, so the ``VSS`` pin has 91 M8
+shapes instead of 45. The ``VDD`` and ``VDD_COL`` pins have the same shape
+counts as in 1.0 (88 and 14). A chip grid that lands on 1.0's strap
+centres serves both grades.
+
+At 1.1 GHz the workload draws 32.26 mW (20.63 mW in the RFs), against
+26.18 mW for 1.0 at 900 MHz. With the bumps at 1.0's offset of (15, 0) um,
+``VSS`` on the corner site, sign-off's static drop is 1.30% on ``VDD``,
+1.53% on ``VDD_COL`` and 1.63% on ``VSS``, against 2.4%. On 1.0's grid the
+same power would have dropped about 2.33%, so the grade's grid is wider on
+M8 and M9 (the Plan of rba, section Speed grade 8800). The drop estimate's
+sweep of bump offsets (``runs/bump_sweep_8800.rst``, at 1.25 times the
+estimated power against 3%) passes at 38 offsets of phase 0 and 37 of
+phase 1, against 35 and 33 for 1.0, and (15, 0) um in phase 1 reads 1.86%
+(1.0: 2.01%). Ten offsets of each phase that hold for 1.0 do not hold for
+the grade, all with the grid's y offset at 30 to 45 um, such as (15, 30)
+and (20, 35) um. Every other offset that holds for 1.0 holds for the grade.
+
+Release 1.1 does not hold at 900 MHz under the grade's 50% RF derate. Setup
+still holds in every mode and corner (worst +158.0 ps at SS, RF inputs
++189.3 ps, RF outputs +499.5 ps). The early derate halves the RFs' 218 ps
+clock-to-output to 109 ps, and 1,152 of the 1,232 RF read-data endpoints
+then fail hold at SS by up to 49.9 ps in ``func``, ``coloff`` and
+``shift``, while FF keeps +17.6 ps. With 1.1's own 10% derate the same
+paths have +37.3 ps at SS and +104.8 ps at FF, so 1.1 meets its own limits
+and stays as released. The grade clocks its RFs later to meet hold under
+the 50% derate (runs record, Speed grade 8800: release 1.1 at 909 ps).
+
 Clocks and resets
 -----------------
 
