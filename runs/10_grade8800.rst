@@ -157,12 +157,17 @@ the outline, the 1,446 signal pins and the pin order equal to 1.0's. It
 fails in one place. The SS timing model is up to 2.28 ps more optimistic
 than flat timing on 90 setup slacks of lane 4's clamped outputs and its scan
 output, against the 2 ps that the check allows (``out_value[315]``: model
-558.7 ps, flat 556.4 ps). The
-path runs from ``u_iso_sync`` through lane 4's clamp enable to the output
-buffers. The second layout's model was within 0.17 ps on every port. Reading
-the parasitics before the constraints, or clearing the port budgets before
-the model is written, left the figure unchanged, and the cause is not found.
-The miss stays listed in the README.
+558.7 ps, flat 556.4 ps). The path runs from ``u_iso_sync`` through lane
+4's clamp enable, an INVx13 driving 38 fF into the clamps' AND gates, to the
+output buffers. The model is written by the router, and the router's own
+timer, run on the flat netlist with the check's constraints, gives that port
+559.4 ps against OpenROAD's 556.4 ps. It reads the clamp-enable inverter at
+24.8 ps (OpenROAD 25.8 ps) and the AND gate behind it at 52.8 ps (53.1 ps),
+so the model carries the router's delay calculation on that net. The second
+layout's model was within 0.17 ps on every port. Reading the parasitics
+before the constraints, or clearing the port budgets, left the model
+unchanged, and a model written by OpenROAD from the DEF was 20 ps optimistic
+on lane inputs, so it cannot stand in. The miss stays listed in the README.
 
 What was not run
 ----------------
