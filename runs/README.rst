@@ -200,6 +200,18 @@ cause and what followed.
      - 4,218
      - 53.59%
      - 10_grade8800
+   * - Release 2.0, clean checkout
+     - ``21edfa3``
+     - SIGNOFF PASS for ``rba``, ``rba_eco1`` and ``rba8800`` with the
+       release bars
+     - +20.8
+     - 0
+     - +6.9
+     - 0
+     - 0 judged
+     - 4,218
+     - 53.59%
+     - 11_release_2_0
 
 Records:
 
@@ -215,5 +227,6 @@ Records:
    08_release_1_1
    09_grade8800_start
    10_grade8800
+   11_release_2_0
    bump_sweep
    bump_sweep_8800
