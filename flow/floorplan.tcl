@@ -190,6 +190,14 @@ set density [expr {$final_area / ($core_width * $core_height - $halo_area)}]
 set config_area [expr {$area_growth * [dict get $unit_area config]}]
 set config_width [expr {ceil($config_area / ($density * $core_height) / 0.432) * 0.432}]
 set region_x1 [expr {$core_x1 - $config_width}]
+# A narrower outline gives the region's east edge as region_east in its
+# settings, set from the area split of the two domains, and the
+# configuration logic its own guide boxes (config_guide) in the always-on
+# part.
+if {[info exists region_east]} {
+  set region_x1 $region_east
+  set config_width [expr {$core_x1 - $region_x1}]
+}
 set region_x0 [expr {$core_x0 + $west_strip}]
 
 # RFs sit on M4 tracks in y (0.048 um, for their pins) and on a 0.432 um
@@ -222,8 +230,29 @@ proc rf_span {lane height} {
 # Value RF columns
 # A lane takes the column of its parity if it leaves a halo to the RFs
 # already there, any other column if not, and a new column as a last resort.
+# A narrower outline gives each column's x (value_column_x) and each lane's
+# column and y (value_rf_place) in its settings instead.
 set columns {}
-foreach entry $value_rfs {
+if {[info exists value_rf_place]} {
+  set value_columns [llength $value_column_x]
+  for {set column 0} {$column < $value_columns} {incr column} {
+    lappend columns {}
+    dict set column_x $column [lindex $value_column_x $column]
+  }
+  foreach entry $value_rfs {
+    lassign $entry lane inst
+    lassign [dict get $value_rf_place $lane] column y0
+    lset columns $column [concat [lindex $columns $column] \
+      [list [list $lane $y0 [expr {$y0 + $value_height}]]]]
+    dict set value_place $lane [list $column $y0]
+  }
+  set value_rfs_placed 1
+}
+set open_rfs $value_rfs
+if {[info exists value_rfs_placed]} {
+  set open_rfs {}
+}
+foreach entry $open_rfs {
   lassign $entry lane inst
   lassign [rf_span $lane $value_height] y0 y1
   set order [list [expr {$lane % 2}]]
@@ -256,12 +285,16 @@ foreach entry $value_rfs {
 }
 set value_columns [llength $columns]
 
-set column_x {}
-set east [expr {$region_x1 - $rf_halo_x}]
-for {set column [expr {$value_columns - 1}]} {$column >= 0} {incr column -1} {
-  set x [snap_down [expr {$east - $value_width}] 0.432]
-  dict set column_x $column $x
-  set east [expr {$x - 2 * $rf_halo_x - $rf_channel}]
+if {![info exists value_rfs_placed]} {
+  set column_x {}
+  set east [expr {$region_x1 - $rf_halo_x}]
+  for {set column [expr {$value_columns - 1}]} {$column >= 0} {incr column -1} {
+    set x [snap_down [expr {$east - $value_width}] 0.432]
+    dict set column_x $column $x
+    set east [expr {$x - 2 * $rf_halo_x - $rf_channel}]
+  }
+} else {
+  set east [expr {[dict get $column_x 0] - 2 * $rf_halo_x - $rf_channel}]
 }
 set level_x [snap_down [expr {$east - $level_width}] 0.432]
 set west_logic [expr {$level_x - $rf_halo_x - $region_x0}]
@@ -364,14 +397,20 @@ set merge_area [expr {$area_growth * [dict get $unit_area merge]}]
 set merge_height [snap_up [expr {sqrt($merge_area / $density)}] 0.54]
 set merge_width [expr {min($west_logic, 2 * $merge_height)}]
 set merge_height [snap_up [expr {$merge_area / $density / $merge_width}] 0.54]
+set config_boxes [list [list [expr {$region_x1 + $moat}] $core_y0 $core_x1 $core_y1]]
+if {[info exists config_guide]} {
+  set config_boxes $config_guide
+}
 set guides [list \
-  u_merge [list $core_x0 [expr {$region_y0 - $merge_height}] [expr {$region_x0 + $merge_width}] $region_y0] \
-  u_config [list [expr {$region_x1 + $moat}] $core_y0 $core_x1 $core_y1]]
-foreach {unit box} $guides {
+  u_merge [list [list $core_x0 [expr {$region_y0 - $merge_height}] [expr {$region_x0 + $merge_width}] $region_y0]] \
+  u_config $config_boxes]
+foreach {unit boxes} $guides {
   set guide [odb::dbRegion_create $block ${unit}_guide]
   $guide setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $guide [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $guide [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
   set guide_group [odb::dbGroup_create $guide ${unit}_guide]
   foreach inst [$block getInsts] {
     if {[string match $unit.* [plain_name $inst]]} {
