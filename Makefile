@@ -16,6 +16,7 @@ include eco/eco1.mk
 include eco/eco1_layout.mk
 include eco/eco1_handoff.mk
 include grade8800/grade8800.mk
+include compact/compact.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
