@@ -383,3 +383,82 @@ four more faults, 19 to 22, each fixed in the Plan or the checks.
      - The Plan states the rule once: the cell count in the limits is the
        planned size, and the size check allows 1.5 times it.
      - Sign-off's size check in the grade's release sign-off.
+
+Compact part
+------------
+
+The budgets of the compact part, its limits and the section Compact part of
+the Plan of rba were read by a reviewer who had no part in them, looking for
+faults against the requirements. It worked by reading and arithmetic on the
+released design's figures, and ran no flow. Findings 23 to 27 came from that
+reading and were fixed in the Plan and the limits before the part's first
+layout. A second, independent reading of the corrected section, given only
+the requirements, the part's limits and the Plan, is listed from 28 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Two value RFs per column, two and one below the region, cannot be
+       placed. The region starts at y = 64.8 um and the core at 2.16 um, so
+       62.6 um lie below it. Two value RFs and the 2.16 um halo between
+       them take 69.4 um, so lane 2's RF would reach 71.5 um, inside the
+       region.
+     - high
+     - Lanes 0 to 2 keep 1.0's three value columns below the region, the
+       third at x = 67.8 um and ending at 76.2 um of the core's 77.76 um.
+       The north half takes two value RFs per column, and the configuration
+       logic leaves the full-height east column.
+     - The part's floorplan report (each RF's place), the floorplan check's
+       halo and RF faults, and sign-off's placement check on the final
+       layout.
+   * - 24
+     - Density had no bound, and 1.0's split with a 14.3 um east column
+       puts the region at 3,360 / 4,701 um2 = 71.5% and the always-on side
+       at 69.6% of an 11,063 um2 core. The grade's one global-routing
+       overflow came at 41.7% cell density beside lane 3's level RF, where
+       the later RF clock's hold buffers gather.
+     - high
+     - The region's east edge is set from the area split, at 71.28 um, for
+       both sides near 63%. The configuration logic moves into the
+       always-on south half and a narrow north-east strip. Each domain's
+       placed density has a bound in the part's check settings, and
+       global-route overflow at placement fails the part's checks.
+     - The part's placed metrics (density of each domain) and global route
+       at every placement (``make compact-check-place``), also in CI.
+   * - 25
+     - The ``VDD_COL`` bump at (65, 100) um can feed nothing. Its pad spans
+       x = 55 to 75 um, where the ``VDD_COL`` M9 straps lie at 63.36 and
+       74.16 um. A region ending at 63.5 um cuts the first and leaves the
+       second outside, so all ``VDD_COL`` current enters at (15, 100) um,
+       about 3.3% against 2.4% by a sheet estimate.
+     - medium
+     - The region's east edge keeps a whole ``VDD_COL`` strap under each
+       ``VDD_COL`` pad. The floorplan check counts the straps that each
+       bump feeds and fails on a bump that feeds none.
+     - The floorplan check and its failing case, and sign-off's drop at
+       (15, 0) um in the part's release sign-off.
+   * - 26
+     - The specification's outline of 1.6:1 at 53% cannot hold in the slot.
+       1.6:1 on a 150.66 um edge needs 94.16 um, and 53% of the core is
+       5,863 um2 against the 6,962 um2 needed. The metrics check enforces
+       1.6 and 52.9% to 55% and would fail the first placement.
+     - medium
+     - The Plan states that 1.6:1 and 53% remain the outline of the
+       DDR5-7200 part as released, and that the compact part's outline is
+       the slot. Its checks get their own aspect and utilization window.
+     - The part's metrics check at placement and on the final layout.
+   * - 27
+     - The stated width broke the die limit and the site grid. 80.05 x
+       150.66 um is 12,060.3 um2, over 12,060, and 80.05 um is 185.3 steps
+       of 0.432 um.
+     - low
+     - The width is 79.92 um (185 steps): a die of 12,041 um2 and a core of
+       75.60 x 146.34 um, about 62.9% with 1.1's cells.
+     - Sign-off's goal ``die_area_um2``.

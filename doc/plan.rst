@@ -18,7 +18,9 @@ record, First synthesis and the lane count). Lanes 3 to 6, with their RFs,
 sit in the placement region ``PD_COL`` on the switched rail ``VDD_COL``.
 Everything else is on ``VDD``. Both rails are 0.7 V. The speed grade
 ``rba8800`` runs the same function at 1.1 GHz beside a DDR5-8800 channel, as
-described under Speed grade 8800.
+described under Speed grade 8800, and the compact part ``rba7200c`` runs
+release 1.1's function at 900 MHz in the chip's narrower slot, as described
+under Compact part.
 
 What is seen at the ports and registers is specified in the Interface of rba,
 and this plan does not repeat it. Here we explain how the block is built,
@@ -1220,6 +1222,192 @@ setting, buffers and ties aside. Synthesis at 909 ps
 gives about 21,900 cells, close to 1.1's count at 1,111 ps. The size check
 bounds only the netlist, and the cells that timing adds in the layout are
 bounded by utilization.
+
+Compact part
+------------
+
+The chip's cost-reduced floorplan narrows each of its four block slots to
+79.920 by 150.660 um and keeps their west edges, so the abutting decoder and
+reader stay where they are. The compact part, ``rba7200c``, is release
+1.1's function at 900 MHz laid out again in that slot. It is synthesized
+from release 1.1's sources with its own constraints
+(``constraints/rba7200c``) and built by the same flow in its own folder,
+with the settings in ``compact/settings.tcl`` (``make compact-final``).
+Sign-off reads ``signoff/rba7200c.toml`` with the part's own locked limits.
+The RTL and the testbench are release 1.1's. Release 1.1 stays the
+DDR5-7200 part in the full slot, and release 2.0 the DDR5-8800 part.
+
+Outline and budgets
+~~~~~~~~~~~~~~~~~~~
+
+The width is 185 steps of 0.432 um (sites and M5 tracks), which is 85% of
+1.0's 94.176 um rounded down. One more step would put the die over the
+12,060 um2 limit. The core keeps 1.0's margin of 2.16 um.
+
+==========================  ==================  ====================
+Figure                      1.0 and 1.1         ``rba7200c``
+==========================  ==================  ====================
+die                         94.176 x 150.660    79.920 x 150.660
+die area                    14,189 um2          12,041 um2
+aspect (height / width)     1.600               1.885
+core                        89.86 x 146.34 um   75.60 x 146.34 um
+core area                   13,150 um2          11,063 um2
+``clk_core``                1,111 ps            1,111 ps
+lane ports, before / after  445 / 500 ps        445 / 500 ps
+RF derate, early and late   10%                 50%
+==========================  ==================  ====================
+
+The clocks, the uncertainty, the port budgets and the RF power are 1.0's.
+The RFs' typical-only views get the 50% derate of the speed grade, because
+10% credits them with speed that the slow corner does not have (Speed grade
+8800, Period and port budgets). The specification's aspect of 1.6 and
+utilization of 53% describe the DDR5-7200 part as released. They cannot
+hold in this slot: 1.6 on a 150.66 um edge needs 94.16 um, and 53% of this
+core is 5,863 um2 against the 6,962 um2 that release 1.1's cells, taps and
+RFs take. The part's outline is the slot, so its metrics and floorplan
+checks take their aspect and utilization window from the part's own check
+settings (``compact/checks.tcl``).
+
+Area and density by domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 the cells and RFs of ``PD_COL`` take 3,360 um2 and the always-on
+ones 3,599 um2, about half each. ``PD_COL`` stays a rectangle over the
+north half (y = 64.8 to 148.5 um, 83.7 um high) that starts at x = 7.344 um,
+east of the always-on strip along the west edge. Its east edge follows from
+the split. With the region W um wide, both sides sit at the same density
+when 3,360 / (83.7 W) = 3,599 / (11,063 - 83.7 W), which gives W = 63.8 um
+and an east edge at 71.2 um, both sides at 62.9%. The edge is put at
+71.28 um (``region_east``), a whole number of sites from the core's edge:
+
+=====================  ==========  ============  ============  ============
+Domain                 Area        1.0's cells   First layout  First layout
+                                   and RFs       placed        routed
+=====================  ==========  ============  ============  ============
+``PD_COL``             5,351 um2   62.8%         60.5%         64.4%
+always-on              5,712 um2   63.0%         61.0%         64.2%
+whole core             11,063 um2  62.9%         60.8%         64.3%
+=====================  ==========  ============  ============  ============
+
+These are the metrics check's figures: cells, taps and RFs inside each area
+over its area, from the part's first layout (runs record, Compact part).
+1.0's split with 1.0's 14.3 um configuration column would have put the
+region at 71.5% and the always-on side at 69.6%. The grade's one
+global-routing overflow came at 41.7% cell density beside lane 3's level RF,
+where the hold buffers of the later RF clock gather, so each domain's
+density has a bound of its own in the part's check settings, and an
+overflow in global routing fails the part's placement checks.
+
+RF columns and halos
+~~~~~~~~~~~~~~~~~~~~
+
+Across the 75.60 um core, from the west:
+
+====================================  ================  ==========
+Item                                  x (um)            Width (um)
+====================================  ================  ==========
+always-on strip                       2.160 to 7.344    5.184
+lane logic west of the level RFs      7.344 to 22.032   14.688
+level RF column, halos                22.032 to 30.704  8.672
+channel                               30.704 to 35.424  4.720
+value column 0, halos                 35.424 to 46.376  10.952
+channel                               46.376 to 50.976  4.600
+value column 1, halos                 50.976 to 61.928  10.952
+channel                               61.928 to 66.528  4.600
+value column 2 (south), halos         66.528 to 77.480  10.952
+====================================  ================  ==========
+
+The level RFs (6.08 x 16.8 um) keep 1.0's column and places, one per band.
+A value RF is 8.36 x 33.6 um with halos of 1.296 um in x and 2.16 um in y.
+Below the region's south edge there are 62.6 um of core, and two value RFs
+with the halo between them take 69.4 um, so a column holds only one value
+RF there. Lanes 0 to 2 therefore keep 1.0's three value columns and places,
+the third ending at 76.18 um of the core's 77.76 um. The north half is
+83.7 um high and holds two value RFs a column, 69.4 um with the halo, in
+columns 0 and 1:
+
+=====  ======  ==========  ==============
+Lane   Column  y (um)      Band (um)
+=====  ======  ==========  ==============
+0      0       2.160       2.16 to 23.07
+1      1       16.704      23.07 to 43.97
+2      2       31.200      43.97 to 64.88
+3      0       64.800      64.88 to 85.78
+4      1       79.104      85.78 to 106.69
+5      0       100.560     106.69 to 127.60
+6      1       114.864     127.60 to 148.50
+=====  ======  ==========  ==============
+
+Lanes 3 and 6 take the region's bottom and top, as in 1.0. Lanes 4 and 5
+sit as near their band centres as the 2.16 um halo to their column partner
+allows. Every RF keeps its pins on the west edge, facing the lane logic.
+
+Configuration logic, west band and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.0's 14.3 um configuration column no longer fits beside three value
+columns. The configuration logic (about 840 um2 of cells in the first
+layout) is always-on and runs on ``pclk`` with a 5 ns APB budget, so its
+place is not critical. It is guided into the always-on part east of the
+level RFs in the south half and into the 6.26 um strip between the region's
+east edge and the core's (x = 71.50 to 77.76 um), behind the APB pins. In
+the first layout 647 um2 of it lies in the south half and 190 um2 in the
+strip. Its ``clk_core`` side, the transfer and status synchronizers, is
+timed like 1.0's.
+
+The west edge is unchanged: 1,333 lane pins at 0.110 um, alternating M4
+and M6 on their tracks, with the always-on strip and the lane logic behind
+them as in 1.0. The 113 east pins keep 1.0's order, layers and y
+positions on the new east edge.
+
+Merge
+~~~~~
+
+The merge stays just south of the region against the west strip, where 1.0
+put it, and the lane bands keep their heights. The loop's wires run in x
+from the lane logic west of the level RFs, which the narrower core does not
+lengthen, so the loop keeps about 1.0's +210 ps at 1,111 ps (Merge loop
+timing). Sign-off's slack judges it.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+Under the 50% derate the RFs' early clock-to-output reads half its typical
+value, and release 1.1's RF read data fails hold at SS by up to 49.9 ps.
+As in the grade, each RF's clock buffer hangs four stages below the clock
+port (``rf_clock_stage``) instead of two, and hold is repaired with 8 ps in
+hand (``hold_margin``). The grade needed 2,146 hold buffers this way. At
+1,111 ps the RF inputs have more setup time to give than at 909 ps, so the
+later clock costs nothing there.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The bumps stay at 1.0's offset of (15, 0) um, phase 1. The narrower die
+keeps all eight sites, at x = 15 and 65 um, with their nets as in 1.0, and
+each 20 um pad covers the same straps as in 1.0, except the ``VDD_COL`` pad
+at (65, 100) um. That pad spans x = 55 to 75 um, where the region's
+``VDD_COL`` M9 straps lie at 63.36 and 74.16 um. A region ending at 63.5 um
+would cut the first and leave the second outside, so that all of
+``VDD_COL`` would enter at (15, 100) um, about 3.3% by a sheet estimate.
+With the edge at 71.28 um the strap at 63.36 um is whole (62.56 to
+64.16 um), and the floorplan check counts the straps under each pad and
+fails on a bump that feeds none.
+
+On 1.0's grid ``VSS`` is estimated near 2.2% of the 2.4% on the narrower
+die, so the part takes the grade's grid from the start (Speed grade 8800,
+Drop and the grid). On the first placed layout the drop estimate gives, at
+1.25 times the power and against 3.0%: ``VDD`` 1.03%, ``VDD_COL`` 1.96%
+and ``VSS`` 1.78%. Sign-off's drop at the workload's power is in the runs
+record.
+
+Cell setting
+~~~~~~~~~~~~
+
+The part's limits set 45,000 cells, twice the 22,447 first synthesized at
+seven lanes. Synthesis with the part's constraints gives 21,916 cells, and
+sign-off's size check allows 1.5 times the setting. Cells added in the
+layout are bounded by utilization.
 
 Limits and checks
 -----------------
