@@ -207,6 +207,81 @@ if {$region eq "NULL" || $group eq "NULL"} {
   puts "floorplan_check: $members cells in PD_COL"
 }
 
+# Bumps
+# The sites and their nets follow the drop estimate. A bump feeds the M9
+# straps of its own net that lie wholly within its pad's x span and cross
+# the pad in y. A VDD_COL strap that an edge of PD_COL cuts does not count,
+# because the region's grid below it ends at that edge.
+source $flow_dir/bumps.tcl
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set region_rfs [switched_rfs]
+set sites [bump_sites {*}$bump_offset $bump_phase]
+
+set col_boxes {}
+if {$region ne "NULL"} {
+  foreach box [$region getBoundaries] {
+    lappend col_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+set strap_count 0
+foreach net_name {VDD VDD_COL VSS} {
+  set straps($net_name) {}
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps($net_name) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        incr strap_count
+      }
+    }
+  }
+}
+if {$strap_count == 0} {
+  fault bumps "no M9 straps of VDD, VDD_COL or VSS, so no bump feeds the grid"
+}
+if {[llength $sites] == 0} {
+  fault bumps "no bump site lies on the die"
+}
+
+set half_pad [expr {$bump_pad / 2}]
+foreach site $sites {
+  lassign $site net_name x y
+  set pad [list [expr {$x - $half_pad}] [expr {$y - $half_pad}] [expr {$x + $half_pad}] [expr {$y + $half_pad}]]
+  # Pieces of one strap share its x span and count once.
+  set fed {}
+  foreach strap $straps($net_name) {
+    lassign $strap x0 y0 x1 y1
+    if {$x0 < [lindex $pad 0] || $x1 > [lindex $pad 2] || ![overlap $strap $pad]} {
+      continue
+    }
+    if {$net_name eq "VDD_COL"} {
+      set whole 0
+      foreach col_box $col_boxes {
+        lassign $col_box rx0 ry0 rx1 ry1
+        if {$x0 >= $rx0 && $x1 <= $rx1 && [overlap $strap $col_box]} {
+          set whole 1
+        }
+      }
+      if {!$whole} {
+        continue
+      }
+    }
+    dict set fed [list $x0 $x1] 1
+  }
+  set count [dict size $fed]
+  puts [format "floorplan_check: %s bump at (%.1f, %.1f) um feeds %d M9 strap%s" $net_name $x $y $count \
+    [expr {$count == 1 ? "" : "s"}]]
+  if {$count == 0} {
+    fault bumps [format "the %s bump at (%.1f, %.1f) um has no whole %s strap under its %.0f um pad" \
+      $net_name $x $y $net_name $bump_pad]
+  }
+}
+
 # Routing layers
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer M7] getRoutingLevel]
