@@ -8,6 +8,10 @@ set utilization_below 0.001
 set utilization_above 0.01
 set placed_utilization_above ""
 
+# Density of each domain at placement, reported only unless the settings
+# bound it
+set placed_domain_density_max ""
+
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set slvt_limit 0.25
@@ -79,9 +83,10 @@ if {!$routed && $placed_utilization_above ne ""} {
   result utilization [percent $utilization] $limit FAIL
 }
 
-# Region and band density, reported only
+# Region and band density
 # Cell area is clipped to each box, so a cell across an edge counts on both
-# sides in part. Fill is left out, taps and RFs count.
+# sides in part. Fill is left out, taps and RFs count. The bands are
+# reported only.
 proc overlap {box x0 y0 x1 y1} {
   set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
   set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
@@ -95,6 +100,18 @@ proc area_um2 {dbu2} {
 proc density_line {name used area note} {
   set figure [format "%s (%.1f of %.1f um2)" [percent [expr {$used / $area}]] [area_um2 $used] [area_um2 $area]]
   puts [format "metrics: %-12s %-38s %-30s %s" $name $figure $note "reported only"]
+}
+
+proc domain_line {name used area note} {
+  global routed placed_domain_density_max
+  if {$routed || $placed_domain_density_max eq ""} {
+    density_line $name $used $area $note
+    return
+  }
+  set density [expr {$used / $area}]
+  set figure [format "%s (%.1f of %.1f um2)" [percent $density] [area_um2 $used] [area_um2 $area]]
+  result $name $figure "at most [percent $placed_domain_density_max], placed" \
+    [expr {$density <= $placed_domain_density_max + 1e-9 ? "PASS" : "FAIL"}]
 }
 
 set region_boxes {}
@@ -134,9 +151,11 @@ foreach region_box $region_boxes {
   set region_area [expr {$region_area + double($x1 - $x0) * ($y1 - $y0)}]
 }
 if {$region_area > 0} {
-  density_line PD_COL $region_used $region_area "cells in the region box"
-  density_line always-on [expr {$core_used - $region_used}] [expr {$core_area - $region_area}] \
+  domain_line PD_COL $region_used $region_area "cells in the region box"
+  domain_line always-on [expr {$core_used - $region_used}] [expr {$core_area - $region_area}] \
     "core outside the region"
+} elseif {!$routed && $placed_domain_density_max ne ""} {
+  result PD_COL "no region in the layout" "at most [percent $placed_domain_density_max], placed" FAIL
 } else {
   puts [format "metrics: %-12s %-38s %-30s %s" PD_COL "no region in the layout" "" "reported only"]
 }
