@@ -15,11 +15,12 @@ FLOW_SETTINGS ?=
 export FLOW_SETTINGS
 
 # A stamp holds the md5 of a stage's inputs and is rewritten only when they
-# change, so a stage is redone for new content, not for a new date.
+# change, so a stage is redone for new content, not for a new date. Each
+# make writes its own temporary copy, since CI runs several makes that share
+# the patched sources' stamp.
 define write_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; md5sum $(filter-out FORCE,$^) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 include flow/place.mk
@@ -53,7 +54,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.md5
 	  $(ROUTER) -threads $(THREADS) -exit -no_init -log $(FLOW_DIR)/4_pdn.log flow/pdn.tcl
 
 # Drop estimate on the placed design
-IR_INPUTS := $(FLOW_DIR)/5_place.odb flow/setup.tcl flow/ir_estimate.tcl \
+IR_INPUTS := $(FLOW_DIR)/5_place.odb flow/setup.tcl flow/ir_estimate.tcl flow/bumps.tcl \
   $(SDC_DIR)/rba_func.sdc $(SDC_COMMON) $(FLOW_SETTINGS)
 
 $(FLOW_DIR)/5_ir_estimate.md5: $(IR_INPUTS) FORCE
