@@ -10,12 +10,13 @@ set sdc_dir $project_dir/constraints/rba7200c
 # outline as in release 1.0, the east pins on the new east edge.
 set die_size {79.920 150.660}
 
-# PD_COL's east edge, from the area split of the two domains: the region
-# (x = 7.344 to 71.28 um over the north half) and the always-on part each
-# hold their cells and RFs near 63%. The edge keeps the VDD_COL M9 strap at
-# 63.36 um whole under the pad of the bump at (65, 100) um, and leaves a
-# 6.26 um always-on strip along the north-east edge for the configuration
-# logic behind the APB pins.
+# PD_COL's east edge
+# Set from the area split: with release 1.0's 3,360 um2 of cells and RFs in
+# the region and 3,599 um2 outside, both sides sit near 63% with the edge at
+# 71.2 um. The VDD_COL M9 strap at 62.56 to 64.16 um lies whole inside, under
+# the pad of the bump at (65, 100) um. The VDD strap at 69.76 to 71.36 um
+# crosses the edge, which is harmless since the region's grid carries VDD as
+# its second net.
 set region_east 71.28
 
 # Value RFs
@@ -34,13 +35,12 @@ set value_rf_place {
   6 {1 114.864}
 }
 
-# The configuration logic, in 1.0's full-height east column, now has the
-# always-on part east of the level RFs in the south half and the north-east
-# strip beside the region
-set config_guide {
-  {30.672 2.160 77.760 64.800}
-  {71.496 64.800 77.760 148.500}
-}
+# The configuration logic, in 1.0's full-height east column, gets no
+# guide. Guided into the south half east of the level RFs, it pushed lanes
+# 0 to 2's value-queue logic away from their RFs to the west edge, at 84%
+# local density. Unguided, it goes to the south-east and the north-east
+# strip behind the APB pins.
+set config_guide {}
 
 # Grid
 # Speed grade 8800's grid: VSS 3.2 um on M9 and a second 0.64 um strap on
