@@ -420,8 +420,8 @@ the requirements, the part's limits and the Plan, is listed from 28 on.
        layout.
    * - 24
      - Density had no bound, and 1.0's split with a 14.3 um east column
-       puts the region at 3,360 / 4,701 um2 = 71.5% and the always-on side
-       at 69.6% of an 11,063 um2 core. The grade's one global-routing
+       puts the region at 3,360 / 4,701 um2 = 71.5% of an 11,063 um2 core
+       (the always-on side then at 56.6%, corrected by finding 34). The grade's one global-routing
        overflow came at 41.7% cell density beside lane 3's level RF, where
        the later RF clock's hold buffers gather.
      - high
@@ -462,3 +462,107 @@ the requirements, the part's limits and the Plan, is listed from 28 on.
      - The width is 79.92 um (185 steps): a die of 12,041 um2 and a core of
        75.60 x 146.34 um, about 62.9% with 1.1's cells.
      - Sign-off's goal ``die_area_um2``.
+   * - 28
+     - The section set the part's own aspect and utilization window, while
+       the requirements ask for 1.6:1 at 53%. At 53% this function needs a
+       core of 6,962 / 0.53 = 13,136 um2, more than the part's whole die
+       limit of 12,060 um2, so no layout in the slot can meet both.
+     - high
+     - The Plan states the conflict and the part's window (aspect 1.885,
+       62% to 65% routed, at most 61.5% placed, each domain at most 65%
+       placed), and the departure from the requirements' outline is listed
+       in ``signoff/pending`` under a key of the project's own and in the
+       README.
+     - The part's metrics check at placement and on the final layout.
+   * - 29
+     - With the region's edge at 71.28 um, the M9 ``VDD`` strap at 69.76 to
+       71.36 um crosses it, the same kind of edge on which 1.0's grid once
+       split a strap under the spacing rule.
+     - medium
+     - The strap is ``VDD`` on both sides, since the region's grid carries
+       ``VDD`` as its second net, and the grid draws it whole (checked in
+       the layout). Edges at 68.688 and 72.144 um, which clear every M9
+       strap, were placed and routed too (runs record, Compact part): the
+       first overflowed one global-routing edge after the clock tree, and
+       the second lost a port buffer in repair. The edge stays at 71.28 um.
+     - Sign-off's grid and DRC checks on the final layout, and the
+       floorplan check's count of the straps under each pad.
+   * - 30
+     - The density balance averaged the always-on side over two narrow
+       strips. Its south half, which holds lanes 0 to 2, the merge and most
+       of the configuration logic, is about 70% full on 1.0's figures. With
+       the configuration logic guided into it, lanes 0 to 2's value-queue
+       logic was pushed to the west edge at 84% local density.
+     - medium
+     - The configuration logic is no longer guided. It is placed in the
+       south-east and the north-east strip behind the APB pins, and the
+       west part of the south half places at about 63%.
+     - The part's placed metrics and global route (``make
+       compact-check-place``), and the density figures by area in the runs
+       record.
+   * - 31
+     - The part's limits hold only the workload run's latency, which
+       measures 6 cycles, and not the one-pair run's 8.
+     - medium
+     - None needed. The part's sign-off configuration includes the shared
+       settings, whose goal ``bench_max_latency_cycles`` reads
+       ``test=latency`` against 9 cycles, as for every level.
+     - Sign-off's goals in the part's release sign-off.
+   * - 32
+     - The section did not say which own checks run on the part.
+     - medium
+     - The Plan lists them: scan shift through every chain, the reset and
+       APB read checks, isolation with ``clk_core`` running and stopped,
+       the metrics, the rail check, and every read-back of the views.
+     - ``make compact-own-checks`` and ``make compact-check-handoff``.
+   * - 33
+     - A later RF clock gives the RF inputs setup time and takes it from
+       the read data. With the 50% late derate the RF's clock-to-output
+       reads 327 ps instead of 240 ps, and the clock comes later, so the
+       read data lose at least 137 ps against 1.0, which the section did
+       not budget.
+     - low
+     - The Plan budgets the read-data paths and gives their worst slack on
+       the routed layout.
+     - Sign-off's setup at SS, and the timing by class in the runs record.
+   * - 34
+     - The densities given for 1.0's split cannot both hold. With the
+       region ending at 63.5 um it takes 4,701 um2 (71.5%), which leaves
+       6,362 um2 always-on at 56.6%, not 69.6%.
+     - low
+     - Corrected in the Plan and in finding 24.
+     - Reading only.
+   * - 35
+     - The section gave the north-east strip as 6.26 um and the region's
+       edge as 71.28 um, which leaves 6.48 um.
+     - low
+     - The Plan gives both: the strip is 6.48 um, and its cells start
+       0.216 um east of the region, where the rows are cut.
+     - The floorplan report.
+   * - 36
+     - The merge loop's long wires run north and south between the lane
+       bands, not east and west. The loop's length holds because the bands
+       keep their heights.
+     - low
+     - Corrected in the Plan.
+     - Sign-off's setup on the loop paths.
+   * - 37
+     - The east pins keep 1.0's y, and lane 2's value RF with its halo
+       reaches within 0.28 um of the core's east edge at y = 29.0 to
+       67.0 um. About 39 east pins, the scan pins, ``clk_core``, ``pclk``,
+       the resets and the first APB pins, have no room for a cell behind
+       them and reach the logic over the RF on M5 to M7.
+     - low
+     - The pins must keep 1.0's place, and the RF's place follows from
+       finding 23. Putting lane 0's value RF in the east column instead
+       cost 45 ps of setup at placement. The port paths are judged by
+       sign-off.
+     - Sign-off's port timing, electrical and routing checks.
+   * - 38
+     - The section gave no figures for the part's check windows, and the
+       Plan gives 52.9% to 54% for the routed window of 1.0 and 52.9% to
+       55% for the grade's without saying which is which.
+     - low
+     - The Plan states the part's window once, and the Limits section names
+       the level of each window.
+     - The metrics checks.

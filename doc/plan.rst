@@ -1260,13 +1260,28 @@ RF derate, early and late   10%                 50%
 The clocks, the uncertainty, the port budgets and the RF power are 1.0's.
 The RFs' typical-only views get the 50% derate of the speed grade, because
 10% credits them with speed that the slow corner does not have (Speed grade
-8800, Period and port budgets). The specification's aspect of 1.6 and
-utilization of 53% describe the DDR5-7200 part as released. They cannot
-hold in this slot: 1.6 on a 150.66 um edge needs 94.16 um, and 53% of this
-core is 5,863 um2 against the 6,962 um2 that release 1.1's cells, taps and
-RFs take. The part's outline is the slot, so its metrics and floorplan
-checks take their aspect and utilization window from the part's own check
-settings (``compact/checks.tcl``).
+8800, Period and port budgets).
+
+The requirements ask for an outline of 1.6:1 at 53% utilization, which
+release 1.0 and 1.1 keep. It cannot hold in this slot. 1.6:1 on a 150.66 um
+edge needs 94.16 um, and at 53% this function needs a core of 6,962 / 0.53
+= 13,136 um2, more than the part's whole die limit of 12,060 um2. The part's
+outline is the slot, so its checks read their own window from
+``compact/checks.tcl``, and the departure is listed in ``signoff/pending``:
+
+==========================================  ===============================
+Figure                                      ``rba7200c`` window
+==========================================  ===============================
+aspect (height / width)                     1.885, within 1%
+utilization, routed                         62% to 65%
+utilization, placed                         at most 61.5%
+density of each domain, placed              at most 65%
+==========================================  ===============================
+
+The placed bound is 3.5 points under 65%, which is what the first layout
+grew by from global placement to routing (60.8% to 64.3%). Each domain is
+held below the whole core's routed ceiling, since it still gains 3 to 4
+points from the clock tree and repair.
 
 Area and density by domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1278,25 +1293,34 @@ east of the always-on strip along the west edge. Its east edge follows from
 the split. With the region W um wide, both sides sit at the same density
 when 3,360 / (83.7 W) = 3,599 / (11,063 - 83.7 W), which gives W = 63.8 um
 and an east edge at 71.2 um, both sides at 62.9%. The edge is put at
-71.28 um (``region_east``), a whole number of sites from the core's edge:
+71.28 um (``region_east``), a whole number of sites from the core's edge.
+The figures are the metrics check's, cells, taps and RFs inside each area
+over its area, on the release layout (runs record, Compact part):
 
 =====================  ==========  ============  ============  ============
-Domain                 Area        1.0's cells   First layout  First layout
-                                   and RFs       placed        routed
+Domain                 Area        1.0's cells   Placed        Routed
+                                   and RFs
 =====================  ==========  ============  ============  ============
-``PD_COL``             5,351 um2   62.8%         60.5%         64.4%
-always-on              5,712 um2   63.0%         61.0%         64.2%
-whole core             11,063 um2  62.9%         60.8%         64.3%
+``PD_COL``             5,351 um2   62.8%         60.4%         63.9%
+always-on              5,712 um2   63.0%         60.8%         63.2%
+whole core             11,063 um2  62.9%         60.6%         63.6%
 =====================  ==========  ============  ============  ============
 
-These are the metrics check's figures: cells, taps and RFs inside each area
-over its area, from the part's first layout (runs record, Compact part).
 1.0's split with 1.0's 14.3 um configuration column would have put the
-region at 71.5% and the always-on side at 69.6%. The grade's one
+region at 71.5% (and the always-on side at 56.6%). The grade's one
 global-routing overflow came at 41.7% cell density beside lane 3's level RF,
 where the hold buffers of the later RF clock gather, so each domain's
 density has a bound of its own in the part's check settings, and an
 overflow in global routing fails the part's placement checks.
+
+The always-on side is a south half and two strips, 5.18 um wide along the
+west edge and 6.48 um wide along the north-east. The south half holds lanes
+0 to 2, the merge and most of the configuration logic, so it is fuller than
+the average says, about 70% on 1.0's figures. We placed seven variants of
+the region's edge, the configuration logic's place, the RF places and the
+placement density, and routed five (runs record, Compact part). The release layout keeps the edge at
+71.28 um and leaves the configuration logic unguided. The lane logic west
+of the level RFs in the south half then places at 63% (66% routed).
 
 RF columns and halos
 ~~~~~~~~~~~~~~~~~~~~
@@ -1346,14 +1370,17 @@ Configuration logic, west band and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1.0's 14.3 um configuration column no longer fits beside three value
-columns. The configuration logic (about 840 um2 of cells in the first
-layout) is always-on and runs on ``pclk`` with a 5 ns APB budget, so its
-place is not critical. It is guided into the always-on part east of the
-level RFs in the south half and into the 6.26 um strip between the region's
-east edge and the core's (x = 71.50 to 77.76 um), behind the APB pins. In
-the first layout 647 um2 of it lies in the south half and 190 um2 in the
-strip. Its ``clk_core`` side, the transfer and status synchronizers, is
-timed like 1.0's.
+columns. The configuration logic (about 840 um2 of cells) is always-on and
+runs on ``pclk`` with a 5 ns APB budget, so its place is not critical. The
+first layout guided it into the always-on part east of the level RFs in the
+south half and into the north-east strip. It then took the room beside the
+value RFs of lanes 0 to 2, and their value-queue logic went to the west
+edge at 84% local density. It is therefore left unguided. The placer puts
+the walker in the south-east, beside lane 2's value RF, and the schema
+registers in the north-east strip behind the APB pins, whose cells start
+at x = 71.50 um, 0.216 um east of the region, where the rows are cut. The
+configuration logic's ``clk_core`` side, the transfer and status
+synchronizers, is timed like 1.0's.
 
 The west edge is unchanged: 1,333 lane pins at 0.110 um, alternating M4
 and M6 on their tracks, with the always-on strip and the lane logic behind
@@ -1364,10 +1391,9 @@ Merge
 ~~~~~
 
 The merge stays just south of the region against the west strip, where 1.0
-put it, and the lane bands keep their heights. The loop's wires run in x
-from the lane logic west of the level RFs, which the narrower core does not
-lengthen, so the loop keeps about 1.0's +210 ps at 1,111 ps (Merge loop
-timing). Sign-off's slack judges it.
+put it. The loop's long wires run north and south between the merge and
+the lane bands, whose heights do not change, so the loop keeps about 1.0's
++210 ps at 1,111 ps (Merge loop timing). Sign-off's slack judges it.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -1376,9 +1402,14 @@ Under the 50% derate the RFs' early clock-to-output reads half its typical
 value, and release 1.1's RF read data fails hold at SS by up to 49.9 ps.
 As in the grade, each RF's clock buffer hangs four stages below the clock
 port (``rf_clock_stage``) instead of two, and hold is repaired with 8 ps in
-hand (``hold_margin``). The grade needed 2,146 hold buffers this way. At
-1,111 ps the RF inputs have more setup time to give than at 909 ps, so the
-later clock costs nothing there.
+hand (``hold_margin``). The grade needed 2,146 hold buffers this way.
+
+A later RF clock gives the RF inputs setup time and takes it from the read
+data. Under the 50% late derate the RF's clock-to-output reads 327 ps
+instead of 240 ps, and the RF is clocked about 50 ps later than in 1.0, so
+the read-data paths lose about 137 ps against 1.0's, whose worst slack in
+the block was +167 ps. The runs record gives their slack on the release
+layout.
 
 Grid and drop
 ~~~~~~~~~~~~~
@@ -1408,6 +1439,17 @@ The part's limits set 45,000 cells, twice the 22,447 first synthesized at
 seven lanes. Synthesis with the part's constraints gives 21,916 cells, and
 sign-off's size check allows 1.5 times the setting. Cells added in the
 layout are bounded by utilization.
+
+Own checks
+~~~~~~~~~~
+
+The part's final netlist and layout get every own check of release 1.1:
+scan shift through every chain, the reset and APB read checks, isolation
+with ``clk_core`` running and stopped, the metrics (SLVT share, utilization
+and density of each domain, aspect, pins, layers and port-register spread),
+the rail check, and every read-back of the hand-off views, with the
+pin-compatibility read-back holding the west pins to 1.0's place, layer and
+order and the east pins to 1.0's order, layer and y.
 
 Limits and checks
 -----------------
@@ -1442,8 +1484,9 @@ outline:
      - the routed layout
      - 14,189
 
-The project's own scripts measure utilization (52.9% to 54% once routed),
-aspect ratio, pin order, the SLVT share (at most 25% of cells),
+The project's own scripts measure utilization (52.9% to 54% once routed for
+releases 1.0 and 1.1, with the grade's and the part's windows in their
+sections), aspect ratio, pin order, the SLVT share (at most 25% of cells),
 port-register skew, the rail of each region cell and clamp, the four-state
 isolation simulation and the scan shift, and read back every hand-off
 view. The Design review lists which run covers each finding, and the runs
