@@ -22,17 +22,29 @@ g8800-own-checks:
 g8800-check-metrics-place:
 	$(MAKE) check-metrics LAYOUT_DEF=$(G8800_FLOW)/5_place.def $(G8800_METRICS)
 
+# Design description
+# Release 1.1's, with clk_core at the grade's period and the grade's
+# functional constraints, so that the bench and the netlist runs of sign-off
+# apply 1.1 GHz.
+G8800_DESIGN := $(G8800_DIR)/design.json
+
+$(G8800_DESIGN): $(ECO1_DIR)/design.json scripts/level_design.py signoff/rba8800.limits.toml \
+  $(G8800_SDC_DIR)/rba_func.sdc
+	@mkdir -p $(@D)
+	python3 scripts/level_design.py $< signoff/rba8800.limits.toml $(G8800_SDC_DIR)/rba_func.sdc $@
+
 # Sign-off
 # The RF views are reached through the views target, because RF_VIEWS is
 # set only after this file is read.
-signoff-g8800-function: $(ECO1_DIR)/design.json
+signoff-g8800-function: $(G8800_DESIGN)
 	$(SIGNOFF) run signoff/rba8800.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(G8800_SIGNOFF)/function
 
-signoff-g8800-early: g8800-place views
+signoff-g8800-early: g8800-place views $(G8800_DESIGN)
 	$(SIGNOFF) run signoff/rba8800.toml --early $(G8800_FLOW)/5_place.def -j $(THREADS) \
 	  --out $(G8800_SIGNOFF)/early
 
-signoff-g8800: g8800-final views
+signoff-g8800: g8800-final views $(G8800_DESIGN)
 	$(SIGNOFF) run signoff/rba8800.toml -j $(SIGNOFF_THREADS) --out $(G8800_SIGNOFF)/rba8800; \
-	  status=$$?; $(MAKE) g8800-own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) g8800-own-checks || status=1; \
+	  { $(MAKE) g8800-handoff && $(MAKE) g8800-check-handoff; } || status=1; exit $$status
