@@ -74,24 +74,29 @@ check-handoff-lef:
 # Each model is timed under a wrapper and compared port by port with flat
 # timing of the routed block at its corner. The model may be at most 2 ps
 # more optimistic and 25 ps more pessimistic than flat timing, at setup and
-# hold of every port; handoff_lib.py gives the reasons.
+# hold of every port; handoff_lib.py gives the reasons. Both sides take the
+# clock periods and the register-file derate of the functional mode in
+# HANDOFF_SDC_DIR.
+HANDOFF_LIB_SDC = $(HANDOFF_SDC_DIR)/rba_func.sdc
+
 check-handoff-lib:
 	$(call handoff_need,$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/rba_%.lib) $(HANDOFF_DIR)/rba.v $(HANDOFF_DIR)/rba.lef \
-	  $(HANDOFF_FLAT))
+	  $(HANDOFF_FLAT) $(HANDOFF_LIB_SDC))
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_REFERENCE_DIR)
 	@$(if $(HANDOFF_REUSE_REFERENCE),,for corner in $(HANDOFF_CORNERS); do \
 	  table=$(HANDOFF_REFERENCE_DIR)/lib_$${corner}_flat.txt; rm -f $$table; \
 	  SIDE=flat CORNER=$$corner NETLIST=$(HANDOFF_FLOW_DIR)/6_final.v SPEF_FILE=$(HANDOFF_FLOW_DIR)/6_final.spef \
-	    TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
+	    SDC_FILE=$(HANDOFF_LIB_SDC) TABLE_FILE=$$table RESULTS_DIR=$(HANDOFF_REFERENCE_DIR) \
 	    $(call handoff_openroad,checks/handoff_lib.tcl,$(HANDOFF_REFERENCE_DIR)/lib_$${corner}_flat.log); \
 	done)
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_CHECK_DIR)/lib_$${corner}_model.log; rm -f $(HANDOFF_CHECK_DIR)/lib_$${corner}_model.txt; \
-	  SIDE=model CORNER=$$corner NETLIST=$(HANDOFF_DIR)/rba.v LEF_FILE=$(HANDOFF_DIR)/rba.lef \
+	  SIDE=model CORNER=$$corner NETLIST=$(HANDOFF_DIR)/rba.v LEF_FILE=$(HANDOFF_DIR)/rba.lef SDC_FILE=$(HANDOFF_LIB_SDC) \
 	    LIB_FILE=$(HANDOFF_DIR)/rba_$$corner.lib WORK_DIR=$(HANDOFF_CHECK_DIR) RESULTS_DIR=$(HANDOFF_CHECK_DIR) \
 	    TABLE_FILE=$(HANDOFF_CHECK_DIR)/lib_$${corner}_model.txt \
 	    timeout $(HANDOFF_TIMEOUT) $(OPENROAD) -threads 4 -exit -no_init checks/handoff_lib.tcl > $$log 2>&1 \
 	    || { grep '^handoff' $$log || tail -5 $$log; echo "handoff lib: FAIL read: the model at $$corner can't be timed, log $$log"; status=1; continue; }; \
+	  grep '^handoff lib: constraints' $$log; \
 	  $(PYTHON_EXE) checks/handoff_lib.py --corner $$corner --log $$log \
 	    --model $(HANDOFF_CHECK_DIR)/lib_$${corner}_model.txt \
 	    --flat $(HANDOFF_REFERENCE_DIR)/lib_$${corner}_flat.txt || status=1; \

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-foreach name {SIDE CORNER NETLIST TABLE_FILE} {
+foreach name {SIDE CORNER NETLIST TABLE_FILE SDC_FILE} {
   if {![info exists ::env($name)]} {
     puts "handoff lib: error: $name is not set"
     exit 1
@@ -10,6 +10,52 @@ foreach name {SIDE CORNER NETLIST TABLE_FILE} {
 }
 set corner $::env(CORNER)
 set side $::env(SIDE)
+
+# Periods and register-file derate of the functional mode
+# They come from the mode's own SDC (SDC_FILE), run in a scratch interpreter
+# where only create_clock and set_timing_derate on library cells are noted
+# and every other command does nothing, so that its port budgets and
+# exceptions stay out of the comparison.
+proc mode_timing {sdc} {
+  set reader [interp create]
+  $reader eval {
+    set timing {}
+    proc unknown {args} {}
+    proc get_lib_cells {patterns} {
+      list lib_cells $patterns
+    }
+    proc option {words name} {
+      set at [lsearch -exact $words $name]
+      expr {$at < 0 ? "" : [lindex $words $at+1]}
+    }
+    proc create_clock {args} {
+      dict set ::timing period,[option $args -name] [option $args -period]
+    }
+    proc set_timing_derate {args} {
+      if {[lindex $args end 0] eq "lib_cells"} {
+        dict set ::timing register_files,[lindex $args 0] [lindex $args end-1]
+      }
+    }
+  }
+  set status [catch {$reader eval [list source $sdc]} message]
+  set timing [$reader eval {set timing}]
+  interp delete $reader
+  if {$status} {
+    puts "handoff lib: error: $sdc can't be read for its periods: $message"
+    exit 1
+  }
+  foreach key {period,clk_core period,pclk register_files,-early register_files,-late} {
+    if {![dict exists $timing $key] || ![string is double -strict [dict get $timing $key]]} {
+      puts "handoff lib: error: $sdc sets no [string map {, { }} $key]"
+      exit 1
+    }
+  }
+  return $timing
+}
+set mode [mode_timing $::env(SDC_FILE)]
+puts "handoff lib: constraints of $::env(SDC_FILE): clk_core [dict get $mode period,clk_core] ps,\
+  pclk [dict get $mode period,pclk] ps, register files derated to [dict get $mode register_files,-early]\
+  and [dict get $mode register_files,-late]"
 
 # Port declarations of the netlist, for the wrapper
 source [file join [file dirname [info script]] handoff_ports.tcl]
@@ -71,8 +117,8 @@ if {$side eq "model"} {
 # uncertainty. Clocks are propagated on both sides, because with ideal
 # clocks the timer takes the model's insertion delay back out of its arcs.
 set_units -time ps -capacitance fF
-create_clock -name clk_core -period 1111 [get_ports clk_core]
-create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name clk_core -period [dict get $mode period,clk_core] [get_ports clk_core]
+create_clock -name pclk -period [dict get $mode period,pclk] [get_ports pclk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk_core -group pclk
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -105,8 +151,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 if {$side eq "flat"} {
   set register_files [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_128x64}]
-  set_timing_derate -early -cell_delay 0.90 $register_files
-  set_timing_derate -late -cell_delay 1.10 $register_files
+  set_timing_derate -early -cell_delay [dict get $mode register_files,-early] $register_files
+  set_timing_derate -late -cell_delay [dict get $mode register_files,-late] $register_files
 }
 
 proc slack {object side} {
