@@ -77,9 +77,9 @@ g8800-handoff: $(G8800_LIBS) $(G8800_RESOLVED_SDCS) $(G8800_FLOW)/rba_pins.txt $
 	@ls -l $(G8800_HANDOFF) $(G8800_HANDOFF)/sdc
 
 # Read-back
-# Every check of 1.0's views, with the SDC check's reference timed under the
-# grade's constraints, then the pin compatibility with 1.0. Both run even
-# when the first fails.
+# Every check of 1.0's views, with the SDC check's reference and both sides
+# of the Liberty check timed under the grade's constraints, then the pin
+# compatibility with 1.0. Both run even when the first fails.
 g8800-check-handoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory check-handoff HANDOFF_FLOW_DIR=$(G8800_FLOW) HANDOFF_DIR=$(G8800_HANDOFF) \
