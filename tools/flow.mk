@@ -22,8 +22,8 @@ SYN_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 # change, so a step is redone for new content, not for a new date.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "LANES=$(LANES)"; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.new.$$$$; { md5sum $(filter-out FORCE,$^); echo "LANES=$(LANES)"; } > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 .PHONY: synth eq-synth eq-place FORCE
