@@ -1,0 +1,67 @@
+# Sign-off of the compact part: release 1.1's function at 900 MHz in the
+# chip's slot of 79.92 x 150.66 um
+include = ["signoff/rba7200c.limits.toml", "signoff/rba_common.toml"]
+design = "build/compact/design.json"
+patience = 3.0
+
+[files]
+synth = "build/compact/syn/rba.v"
+def = "build/compact/flow/6_final.def"
+gds = "build/compact/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rba7200c/rba_func.sdc"]
+
+[[mode]]
+name = "coloff"
+sdc = ["constraints/rba7200c/rba_coloff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rba7200c/rba_shift.sdc"]
+
+# Port budgets in scan shift. The specification's lane and APB budgets hold in
+# every mode, so they are applied to shift as written; the scan ports get half
+# the 10 ns shift period on each side.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The scan ports stay constrained in the functional modes, at half a
+# clk_core period (the pclk chain's ports at half a pclk period)
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "coloff"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# Bump feeds: the straps under each bump's 20 um pad, for the die and bump
+# offset of this floorplan, as written by make compact-ir-estimate. The pad
+# of the VDD_COL bump at (65, 100) um covers one VDD_COL strap, at 63.36 um,
+# since the region ends at 71.28 um.
+[power]
+sources.VDD = [["M9", 20.160, 42.500], ["M9", 20.160, 50.000], ["M9", 20.160, 57.500], ["M9", 9.360, 42.500], ["M9", 9.360, 50.000], ["M9", 9.360, 57.500], ["M9", 16.560, 42.500], ["M9", 16.560, 50.000], ["M9", 16.560, 57.500], ["M9", 5.760, 42.500], ["M9", 5.760, 50.000], ["M9", 5.760, 57.500], ["M9", 16.560, 142.500], ["M9", 5.760, 142.500], ["M9", 74.160, 7.500], ["M9", 63.360, 7.500], ["M9", 70.560, 7.500], ["M9", 59.760, 7.500]]
+sources.VDD_COL = [["M9", 20.160, 92.500], ["M9", 20.160, 100.000], ["M9", 20.160, 107.500], ["M9", 9.360, 92.500], ["M9", 9.360, 100.000], ["M9", 9.360, 107.500], ["M9", 63.360, 92.500], ["M9", 63.360, 100.000], ["M9", 63.360, 107.500]]
+sources.VSS = [["M9", 23.760, 7.500], ["M9", 12.960, 7.500], ["M9", 66.960, 42.500], ["M9", 66.960, 50.000], ["M9", 66.960, 57.500], ["M9", 56.160, 42.500], ["M9", 56.160, 50.000], ["M9", 56.160, 57.500], ["M9", 66.960, 142.500], ["M9", 56.160, 142.500]]
