@@ -17,6 +17,9 @@ include eco/eco1_layout.mk
 include eco/eco1_handoff.mk
 include grade8800/grade8800.mk
 include compact/compact.mk
+include compact/compact_signoff.mk
+include compact/compact_checks.mk
+include compact/compact_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
@@ -38,24 +41,37 @@ signoff-function:
 signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba.toml --early $(BUILD)/flow/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean checkout: for each release and speed grade,
-# the flow to GDS, the sign-off command, then the project's own checks of
-# the final layout. The verdicts are the command's; an own check that fails
-# fails the target too. Release 1.0 is built first, since ECO 1 starts from
-# its routed database, and speed grade 8800 comes last, from ECO 1's sources.
+# Whole sign-off from a clean checkout: for each release, grade and part,
+# the flow to GDS, the sign-off command, the project's own checks of the
+# final layout, then the hand-off views and their read-back. The verdicts
+# are the command's; an own check or a read-back that fails fails the
+# target too, and the other levels still run. Release 1.0 is built first,
+# since ECO 1 starts from its routed database, and ECO 1's sources, which
+# the grade and the compact part share, before the levels run side by side,
+# each with its own log in build/signoff/logs.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_LEVELS := rba eco1 g8800 compact
+SIGNOFF_LEVEL_THREADS ?= 4
 
 signoff: $(RF_VIEWS)
 	$(MAKE) final
-	status=0; \
-	  $(MAKE) signoff-rba || status=1; \
-	  $(MAKE) signoff-eco1 || status=1; \
-	  $(MAKE) signoff-g8800 || status=1; \
-	  exit $$status
+	$(MAKE) eco1-src
+	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs
+	@for level in $(SIGNOFF_LEVELS); do \
+	  { $(MAKE) signoff-$$level SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) > $(BUILD)/signoff/logs/$$level.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff/logs/$$level.status; } & \
+	done; wait
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  result=$$(cat $(BUILD)/signoff/logs/$$level.status 2>/dev/null || echo none); \
+	  echo "=== signoff-$$level: exit $$result, log $(BUILD)/signoff/logs/$$level.log"; \
+	  grep -h '^SIGNOFF' $(BUILD)/signoff/logs/$$level.log || echo "no sign-off verdict"; \
+	  test "$$result" = 0 || status=1; \
+	done; exit $$status
 
 signoff-rba: final $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rba; \
-	  status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) own-checks || status=1; \
+	  { $(MAKE) handoff && $(MAKE) check-handoff; } || status=1; exit $$status
 
 own-checks: final
 	$(MAKE) check-gates CHECK_NETLIST=$(BUILD)/flow/6_final.v CHECK_DIR=$(BUILD)/checks/final

@@ -65,11 +65,13 @@ eco1-own-checks:
 	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(ECO1_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(ECO1_FLOW)/6_final.gds PHYS_DIR=$(ECO1_DIR)/phys
 
-# Sign-off of the patched RTL and bench, and of the whole ECO
+# Sign-off of the patched RTL and bench, and of the whole ECO with its own
+# checks and the read-back of its views
 signoff-eco1-function: $(ECO1_DIR)/design.json
 	$(SIGNOFF) run signoff/rba_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(ECO1_DIR)/signoff/function
 
 signoff-eco1: eco1-final $(RF_VIEWS)
 	$(SIGNOFF) run signoff/rba_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_DIR)/signoff/rba_eco1; \
-	  status=$$?; $(MAKE) eco1-own-checks || status=1; exit $$status
+	  status=$$?; $(MAKE) eco1-own-checks || status=1; \
+	  { $(MAKE) eco1-handoff && $(MAKE) eco1-check-handoff; } || status=1; exit $$status
