@@ -405,6 +405,9 @@ set guides [list \
   u_merge [list [list $core_x0 [expr {$region_y0 - $merge_height}] [expr {$region_x0 + $merge_width}] $region_y0]] \
   u_config $config_boxes]
 foreach {unit boxes} $guides {
+  if {[llength $boxes] == 0} {
+    continue
+  }
   set guide [odb::dbRegion_create $block ${unit}_guide]
   $guide setRegionType INCLUSIVE
   foreach box $boxes {
