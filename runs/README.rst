@@ -4,8 +4,9 @@ Runs
 One row for each run of the flow that decided something. Figures are the
 reports' own, setup at SS and hold at FF in the worst mode, unless a
 column says otherwise. The record check compares the runs of 1.0 with the
-rows named ``rba`` in ``signoff.csv`` and those of ECO 1 with the rows
-named ``rba_eco1``. Cell area is the standard cells' area without the
+rows named ``rba`` in ``signoff.csv``, those of ECO 1 with the rows
+named ``rba_eco1``, and those of speed grade 8800 and the compact part with
+``rba8800`` and ``rba7200c``. Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
 cause and what followed.
@@ -212,6 +213,50 @@ cause and what followed.
      - 4,218
      - 53.59%
      - 11_release_2_0
+   * - Compact part, first layout
+     - ``0fd4e82``, configuration logic guided into the south half
+     - GDS, router's timer
+     - +131.8
+     - 0
+     - +8.3
+     - 0
+     - 0 router markers
+     - n/a
+     - 64.3%
+     - 12_compact
+   * - Compact part, region edge at 68.688 um
+     - ``0ec7f77`` with ``region_east`` 68.688 in scratch settings
+     - global route after the clock tree, one gcell edge over by one track
+     - n/a
+     - n/a
+     - n/a
+     - 1 edge
+     - n/a
+     - n/a
+     - n/a
+     - 12_compact
+   * - Compact part, region edge at 72.144 um
+     - ``0ec7f77`` with ``region_east`` 72.144 in scratch settings
+     - sign-off, failed ``port_buffers`` on ``apb_paddr[3]``
+     - +148.9 (router)
+     - 0
+     - +5.3 (router)
+     - 0
+     - 0 judged
+     - n/a
+     - 63.5%
+     - 12_compact
+   * - Compact part, release layout
+     - ``39fece0``
+     - SIGNOFF PASS, recorded as ``rba7200c``
+     - +104.7
+     - 0
+     - +3.4
+     - 0
+     - 0 judged
+     - 4,203
+     - 63.6%
+     - 12_compact
 
 Records:
 
@@ -228,5 +273,7 @@ Records:
    09_grade8800_start
    10_grade8800
    11_release_2_0
+   12_compact
    bump_sweep
    bump_sweep_8800
+   bump_sweep_compact
