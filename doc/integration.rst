@@ -36,7 +36,9 @@ or routing, and ``make eco1-handoff`` writes them under the same names.
 
 Release 2.0 adds speed grade 8800, the same function at 1.1 GHz on the same
 outline and signal pins, described in the next section. It is a second part,
-not a change to 1.1.
+not a change to 1.1. Release 3.0 adds the compact part, 1.1's function at
+900 MHz in the narrower slot of the chip's cost-reduced floorplan, described
+under Compact part. It is a third part.
 
 Speed grade 8800
 ----------------
@@ -115,6 +117,74 @@ then fail hold at SS by up to 49.9 ps in ``func``, ``coloff`` and
 paths have +37.3 ps at SS and +104.8 ps at FF, so 1.1 meets its own limits
 and stays as released. The grade clocks its RFs later to meet hold under
 the 50% derate (runs record, Speed grade 8800: release 1.1 at 909 ps).
+
+Compact part
+------------
+
+The compact part (``rba7200c``) is release 1.1's function at 900 MHz for
+the chip's cost-reduced floorplan, whose block slots are 79.920 by
+150.660 um. It has the same RTL and testbench as 1.1 and is synthesized and
+laid out again for the slot. The west edge, with its 1,333 lane pins, is
+1.0's in place, layer and order, so the decoder and the reader abut it as
+before. The 113 east pins keep 1.0's order, layers and y positions on the
+new east edge at x = 79.920 um, 14.256 um west of 1.0's. ``make
+compact-handoff`` writes the part's views into ``build/compact/handoff``
+under 1.0's names, and ``make compact-check-handoff`` reads them back and
+compares the abstract and pin order with 1.0's (every west pin equal, every
+east pin equal but for the move of the edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - ``rba7200c``
+   * - die
+     - 94.176 x 150.660 um, 14,189 um2
+     - 79.920 x 150.660 um, 12,041 um2
+   * - clocks, port budgets, uncertainty
+     - 1.111 ns, 445 and 500 ps, 33 and 8 ps
+     - the same
+   * - RF derate, early and late
+     - 10%
+     - 50%
+   * - ``PD_COL``
+     - x = 7.344 to 77.760 um over the north half
+     - x = 7.344 to 71.280 um over the north half
+   * - port registers' mean clock arrival at SS, worst spread
+     - 321.2 ps, 9.8 ps
+     - 308.0 ps, 23.7 ps (limit 55.55 ps)
+   * - power on the workload, drop on ``VSS``
+     - 26.18 mW, 1.91%
+     - 26.34 mW, 1.42%
+
+The RF derate is the speed grade's 50%, since 10% credits the typical-only
+RF views with speed that the slow corner does not have. The part's RFs are
+clocked later than 1.1's to hold under it, which the chip sees only as
+latency inside the block.
+
+The supply pins keep their layers, M8 and M9, and follow the part's grid,
+which is the speed grade's: ``VSS`` 3.2 um and ``VDD`` and ``VDD_COL``
+1.6 um wide on M9, and a second 0.64 um ``VSS`` strap on M8 in each
+10.8 um pitch. The strap centres are 1.0's, counted from the same core
+corner, so the straps that fall on the narrower die are where 1.0 has them.
+``VDD`` has 86 shapes (88 in 1.0), ``VDD_COL`` 13 (14) and ``VSS`` 105 (61).
+The region ends at 71.28 um, so only one ``VDD_COL`` M9 strap, at 63.36 um,
+lies under the pad of the ``VDD_COL`` bump at (65, 100) um. The floorplan
+check counts the straps under each pad and fails on a bump that feeds none.
+
+With the bumps at 1.0's offset of (15, 0) um, ``VSS`` on the corner site,
+the die keeps all eight of 1.0's sites and their nets. Sign-off's static
+drop at the workload's 26.34 mW is 0.98% on ``VDD``, 1.56% on ``VDD_COL``
+and 1.42% on ``VSS``, against 2.4%. The drop estimate's sweep of bump
+offsets (``runs/bump_sweep_compact.rst``, at 1.25 times the estimated power
+against 3%) passes at 35 offsets of phase 0 and 41 of phase 1, against 35
+and 33 for 1.0, and (15, 0) um in phase 1 reads 1.93% (1.0: 2.01%). 21
+offsets of each phase hold for both. The offsets with x at 30 to 40 um that
+hold for 1.0 fail here, because the second column of bumps then falls off
+the narrower die; so do (15, 30), (15, 35), (20, 30), (20, 35) and
+(20, 40) um in both phases. Many offsets with x at 0 to 25 um and y at 10
+to 45 um hold here and not for 1.0.
 
 Clocks and resets
 -----------------

@@ -1316,7 +1316,7 @@ overflow in global routing fails the part's placement checks.
 The always-on side is a south half and two strips, 5.18 um wide along the
 west edge and 6.48 um wide along the north-east. The south half holds lanes
 0 to 2, the merge and most of the configuration logic, so it is fuller than
-the average says, about 70% on 1.0's figures. We placed seven variants of
+the average says, about 70% on 1.0's figures. We placed eight variants of
 the region's edge, the configuration logic's place, the RF places and the
 placement density, and routed five (runs record, Compact part). The release layout keeps the edge at
 71.28 um and leaves the configuration logic unguided. The lane logic west
