@@ -104,9 +104,21 @@ Sign-off
 
 ``signoff run signoff/rba7200c.toml --record`` on the release layout, whose
 ``6_final.def`` has sha256 ``98ed3513…e4af50d3``, ended in SIGNOFF PASS
-(see the runs table for its commit). The own checks of ``make
-compact-own-checks`` and every read-back of ``make compact-check-handoff``
-pass on it:
+on commit ``39fece0`` and wrote the figures under ``rba7200c`` in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 427 s
+   PASS  drc          3 of 3 items passed, 1202 s
+   PASS  ir           3 of 3 items passed, 1254 s
+   PASS  clocks       24 of 24 items passed, 2178 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... die_area_um2=12041 core_area_um2=11063 cell_area_um2=4202.7 wire_length_um=1.8135e+05 power_mw=26.342 period_ns=1.111 setup_slack_ns=0.10473 hold_slack_ns=0.003377 ...
+   SIGNOFF PASS rba7200c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make compact-own-checks`` and every read-back of
+``make compact-check-handoff`` pass on it:
 
 .. code-block:: text
 

@@ -16,6 +16,23 @@ rba,setup_slack_ns,0.16513
 rba,synth_cells,22447
 rba,timed_endpoints,49268
 rba,wire_length_um,176000
+rba7200c,bench_latency_cycles,6
+rba7200c,bench_workload_cycles,3998
+rba7200c,bench_workload_records,1999
+rba7200c,cell_area_um2,4202.66
+rba7200c,core_area_um2,11063.3
+rba7200c,cycles_per_record,2
+rba7200c,die_area_um2,12040.7
+rba7200c,excepted_endpoints,20600
+rba7200c,exceptions,14
+rba7200c,hold_slack_ns,0.003377
+rba7200c,max_delays_ns,11.111
+rba7200c,period_ns,1.111
+rba7200c,power_mw,26.3424
+rba7200c,setup_slack_ns,0.10473
+rba7200c,synth_cells,21916
+rba7200c,timed_endpoints,49268
+rba7200c,wire_length_um,181352
 rba8800,bench_latency_cycles,6
 rba8800,bench_workload_cycles,3998
 rba8800,bench_workload_records,1999
