@@ -257,6 +257,18 @@ cause and what followed.
      - 4,203
      - 63.6%
      - 12_compact
+   * - Release 3.0, clean checkout
+     - ``bf53c28``
+     - SIGNOFF PASS for ``rba``, ``rba_eco1``, ``rba8800`` and ``rba7200c``
+       with the release bars, and ``make signoff`` from a clean checkout
+     - +104.7
+     - 0
+     - +3.4
+     - 0
+     - 0 judged
+     - 4,203
+     - 63.6%
+     - 13_release_3_0
 
 Records:
 
@@ -274,6 +286,7 @@ Records:
    10_grade8800
    11_release_2_0
    12_compact
+   13_release_3_0
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
