@@ -7,3 +7,12 @@ patience = 3.0
 synth = "build/syn/rba.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+    "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
+    "apb_prdata[30]"
+]
+reason = "bits 30 to 24 of every register read 0, as the Interface of rba states for this release"

@@ -65,3 +65,12 @@ output_ns = [0.0, 0.555]
 sources.VDD = [["M9", 20.160, 42.500], ["M9", 20.160, 50.000], ["M9", 20.160, 57.500], ["M9", 9.360, 42.500], ["M9", 9.360, 50.000], ["M9", 9.360, 57.500], ["M9", 16.560, 42.500], ["M9", 16.560, 50.000], ["M9", 16.560, 57.500], ["M9", 5.760, 42.500], ["M9", 5.760, 50.000], ["M9", 5.760, 57.500], ["M9", 16.560, 142.500], ["M9", 5.760, 142.500], ["M9", 74.160, 7.500], ["M9", 63.360, 7.500], ["M9", 70.560, 7.500], ["M9", 59.760, 7.500]]
 sources.VDD_COL = [["M9", 20.160, 92.500], ["M9", 20.160, 100.000], ["M9", 20.160, 107.500], ["M9", 9.360, 92.500], ["M9", 9.360, 100.000], ["M9", 9.360, 107.500], ["M9", 63.360, 92.500], ["M9", 63.360, 100.000], ["M9", 63.360, 107.500]]
 sources.VSS = [["M9", 23.760, 7.500], ["M9", 12.960, 7.500], ["M9", 66.960, 42.500], ["M9", 66.960, 50.000], ["M9", 66.960, 57.500], ["M9", 56.160, 42.500], ["M9", 56.160, 50.000], ["M9", 56.160, 57.500], ["M9", 66.960, 142.500], ["M9", 56.160, 142.500]]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+    "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
+    "apb_prdata[30]"
+]
+reason = "bits 30 to 24 of every register read 0, as the Interface of rba states for this release"

@@ -66,3 +66,12 @@ sources.VDD = [["M9", 20.160, 42.500], ["M9", 20.160, 50.000], ["M9", 20.160, 57
 sources.VDD_COL = [["M9", 20.160, 92.500], ["M9", 20.160, 100.000], ["M9", 20.160, 107.500], ["M9", 9.360, 92.500], ["M9", 9.360, 100.000], ["M9", 9.360, 107.500], ["M9", 74.160, 92.500], ["M9", 74.160, 100.000], ["M9", 74.160, 107.500], ["M9", 63.360, 92.500], ["M9", 63.360, 100.000], ["M9", 63.360, 107.500]]
 sources.VSS = [["M9", 23.760, 7.500], ["M9", 12.960, 7.500], ["M9", 66.960, 42.500], ["M9", 66.960, 50.000], ["M9", 66.960, 57.500], ["M9", 56.160, 42.500], ["M9", 56.160, 50.000], ["M9", 56.160, 57.500], ["M9", 66.960, 142.500], ["M9", 56.160, 142.500]]
 
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+    "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
+    "apb_prdata[30]"
+]
+reason = "bits 30 to 24 of every register read 0, as the Interface of rba states for this release"

@@ -54,14 +54,6 @@ names = [
 ]
 reason = "APB byte-address bits, protection and the write-data bits above every register's fields are ignored, as the Interface of rba states"
 
-[[allow]]
-what = "constant_output"
-names = [
-    "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
-    "apb_prdata[30]"
-]
-reason = "bits 30 to 24 of every register read 0, as the Interface of rba states"
-
 # The locked latency goal reads the workload run's two-pair beats. The
 # one-pair run (test=latency) gives the longer path, held to the same limit.
 [[goal]]

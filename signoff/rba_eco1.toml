@@ -29,3 +29,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 54
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = [
+    "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
+    "apb_prdata[30]"
+]
+reason = "bits 30 to 24 of every register read 0, as the Interface of rba states for this release"
