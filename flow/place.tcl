@@ -43,13 +43,37 @@ foreach region [[ord::get_db_block] getRegions] {
 unset_dont_touch $scan_in_nets
 unset_dont_touch $clamps
 source $flow_dir/scan_stitch.tcl
+
+# Spare cells, off the chains and fixed before repair
+if {[llength $spare_cells] > 0} {
+  source $flow_dir/spares.tcl
+}
 assign_domains
 
 # Repair
 # The clamps stay free until the ports are buffered, since a buffer cannot go
 # on the output of a cell that is kept.
 estimate_parasitics -placement
+if {$keep_port_buffers} {
+  set unbuffered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set unbuffered [$inst getName] 1
+  }
+}
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+# A tape-out base keeps every port buffer, since repair on global routes
+# removed one on a variant of the compact part.
+if {$keep_port_buffers} {
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $unbuffered [$inst getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  connect_supplies
+  set_dont_touch [get_cells $port_buffers]
+  puts "place: [llength $port_buffers] port buffers kept from repair"
+}
 set_dont_touch $clamps
 repair_design -case_ports
 # Mode func holds scan_en at 0, which hides its tree from the repair and

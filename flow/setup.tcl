@@ -189,6 +189,17 @@ proc connect_supplies {} {
   puts "connect_supplies: [dict get $counts VDD] pins on VDD, [dict get $counts VDD_COL] on VDD_COL"
 }
 
+# Spare cells
+# A tape-out base names its cluster as master and count pairs, in row order,
+# and how many clusters it places, at least spare_config_clusters of them in
+# the configuration column. None by default.
+set spare_cells {}
+set spare_clusters 0
+set spare_config_clusters 0
+
+# Port buffers kept from repair
+set keep_port_buffers 0
+
 # Constraints by mode
 set sdc_dir $project_dir/constraints
 
