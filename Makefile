@@ -21,6 +21,7 @@ include compact/compact_signoff.mk
 include compact/compact_checks.mk
 include compact/compact_handoff.mk
 include spare/spare.mk
+include spare/spare_checks.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
