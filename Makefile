@@ -22,6 +22,8 @@ include compact/compact_checks.mk
 include compact/compact_handoff.mk
 include spare/spare.mk
 include spare/spare_checks.mk
+include spare/spare_signoff.mk
+include spare/spare_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
