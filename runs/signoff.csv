@@ -67,3 +67,20 @@ rba_eco1,setup_slack_ns,0.16513
 rba_eco1,synth_cells,21934
 rba_eco1,timed_endpoints,49268
 rba_eco1,wire_length_um,176684
+rba_spare,bench_latency_cycles,6
+rba_spare,bench_workload_cycles,3998
+rba_spare,bench_workload_records,1999
+rba_spare,cell_area_um2,4246.86
+rba_spare,core_area_um2,13149.5
+rba_spare,cycles_per_record,2
+rba_spare,die_area_um2,14188.6
+rba_spare,excepted_endpoints,20600
+rba_spare,exceptions,14
+rba_spare,hold_slack_ns,0.00498
+rba_spare,max_delays_ns,11.111
+rba_spare,period_ns,1.111
+rba_spare,power_mw,26.5244
+rba_spare,setup_slack_ns,0.093774
+rba_spare,synth_cells,21934
+rba_spare,timed_endpoints,49268
+rba_spare,wire_length_um,195749
