@@ -55,8 +55,14 @@ eco2-eq-synth eco2-eq-final: EQ_DIR := $(ECO2_DIR)/eq
 eco2-eq-synth: $(ECO2_SYN)/rba.v
 	$(call equivalence,synth,$<)
 
+# The checker pairs registers by name, so the final netlist is compared in
+# a copy where the spare flop that holds read_id takes the RTL register's
+# name. The layout keeps the spare's own name, since a renamed cell counts
+# as one removed and one added.
 eco2-eq-final: $(ECO2_FLOW)/6_final.v $(ECO2_SYN)/rba.v
-	$(call equivalence,final,$<)
+	@mkdir -p $(ECO2_DIR)/eq
+	python3 eco/eco2_names.py $< $(ECO2_FLOW)/eco2_registers.txt $(ECO2_DIR)/eq/rba_final_named.v
+	$(call equivalence,final,$(ECO2_DIR)/eq/rba_final_named.v)
 
 # Sign-off of the patched RTL and bench
 signoff-eco2-function: $(ECO2_DIR)/design.json
