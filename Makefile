@@ -26,6 +26,8 @@ include spare/spare_signoff.mk
 include spare/spare_handoff.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
+include eco/eco2_signoff.mk
+include eco/eco2_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64

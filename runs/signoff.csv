@@ -67,6 +67,23 @@ rba_eco1,setup_slack_ns,0.16513
 rba_eco1,synth_cells,21934
 rba_eco1,timed_endpoints,49268
 rba_eco1,wire_length_um,176684
+rba_eco2,bench_latency_cycles,6
+rba_eco2,bench_workload_cycles,3998
+rba_eco2,bench_workload_records,1999
+rba_eco2,cell_area_um2,4246.86
+rba_eco2,core_area_um2,13149.5
+rba_eco2,cycles_per_record,2
+rba_eco2,die_area_um2,14188.6
+rba_eco2,excepted_endpoints,20600
+rba_eco2,exceptions,14
+rba_eco2,hold_slack_ns,0.00498
+rba_eco2,max_delays_ns,11.111
+rba_eco2,period_ns,1.111
+rba_eco2,power_mw,26.5245
+rba_eco2,setup_slack_ns,0.093774
+rba_eco2,synth_cells,21979
+rba_eco2,timed_endpoints,49283
+rba_eco2,wire_length_um,195948
 rba_spare,bench_latency_cycles,6
 rba_spare,bench_workload_cycles,3998
 rba_spare,bench_workload_records,1999
