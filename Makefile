@@ -53,22 +53,27 @@ signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 # the flow to GDS, the sign-off command, the project's own checks of the
 # final layout, then the hand-off views and their read-back. The verdicts
 # are the command's; an own check or a read-back that fails fails the
-# target too, and the other levels still run. Release 1.0 is built first,
-# since ECO 1 starts from its routed database, and ECO 1's sources, which
-# the grade and the compact part share, before the levels run side by side,
-# each with its own log in build/signoff/logs.
+# target too, and the other levels still run. Release 1.0 and the tape-out
+# base are built first, since ECO 1 and ECO 2 start from their routed
+# databases, and ECO 1's sources, which the grade, the compact part and the
+# tape-out base share. The levels then run at most SIGNOFF_PARALLEL at a
+# time, the longest first, each with its own log in build/signoff/logs.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := rba eco1 g8800 compact
+SIGNOFF_LEVELS := g8800 compact rba eco1 spare eco2
 SIGNOFF_LEVEL_THREADS ?= 4
+SIGNOFF_PARALLEL ?= 4
+# SIGNOFF_RUN_FLAGS = --release runs each level's sign-off against the
+# release bars
+SIGNOFF_RUN_FLAGS ?=
 
 signoff: $(RF_VIEWS)
 	$(MAKE) final
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src eco1-synth
+	$(MAKE) spare-final
 	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs
-	@for level in $(SIGNOFF_LEVELS); do \
-	  { $(MAKE) signoff-$$level SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) > $(BUILD)/signoff/logs/$$level.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff/logs/$$level.status; } & \
-	done; wait
+	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I @level@ sh -c \
+	  '$(MAKE) signoff-@level@ SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) > $(BUILD)/signoff/logs/@level@.log 2>&1; \
+	   echo $$? > $(BUILD)/signoff/logs/@level@.status'
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  result=$$(cat $(BUILD)/signoff/logs/$$level.status 2>/dev/null || echo none); \
 	  echo "=== signoff-$$level: exit $$result, log $(BUILD)/signoff/logs/$$level.log"; \
@@ -77,7 +82,7 @@ signoff: $(RF_VIEWS)
 	done; exit $$status
 
 signoff-rba: final $(RF_VIEWS)
-	$(SIGNOFF) run signoff/rba.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rba; \
+	$(SIGNOFF) run signoff/rba.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rba; \
 	  status=$$?; $(MAKE) own-checks || status=1; \
 	  { $(MAKE) handoff && $(MAKE) check-handoff; } || status=1; exit $$status
 

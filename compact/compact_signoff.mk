@@ -38,6 +38,6 @@ signoff-compact-early: compact-place views $(COMPACT_DESIGN)
 	  --out $(COMPACT_SIGNOFF)/early
 
 signoff-compact: compact-final views $(COMPACT_DESIGN)
-	$(SIGNOFF) run signoff/rba7200c.toml -j $(SIGNOFF_THREADS) --out $(COMPACT_SIGNOFF)/rba7200c; \
+	$(SIGNOFF) run signoff/rba7200c.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS) --out $(COMPACT_SIGNOFF)/rba7200c; \
 	  status=$$?; $(MAKE) compact-own-checks || status=1; \
 	  { $(MAKE) compact-handoff && $(MAKE) compact-check-handoff; } || status=1; exit $$status

@@ -72,6 +72,6 @@ signoff-eco1-function: $(ECO1_DIR)/design.json
 	  --out $(ECO1_DIR)/signoff/function
 
 signoff-eco1: eco1-final $(RF_VIEWS)
-	$(SIGNOFF) run signoff/rba_eco1.toml -j $(SIGNOFF_THREADS) --out $(ECO1_DIR)/signoff/rba_eco1; \
+	$(SIGNOFF) run signoff/rba_eco1.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS) --out $(ECO1_DIR)/signoff/rba_eco1; \
 	  status=$$?; $(MAKE) eco1-own-checks || status=1; \
 	  { $(MAKE) eco1-handoff && $(MAKE) eco1-check-handoff; } || status=1; exit $$status

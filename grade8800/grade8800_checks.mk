@@ -45,6 +45,6 @@ signoff-g8800-early: g8800-place views $(G8800_DESIGN)
 	  --out $(G8800_SIGNOFF)/early
 
 signoff-g8800: g8800-final views $(G8800_DESIGN)
-	$(SIGNOFF) run signoff/rba8800.toml -j $(SIGNOFF_THREADS) --out $(G8800_SIGNOFF)/rba8800; \
+	$(SIGNOFF) run signoff/rba8800.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_THREADS) --out $(G8800_SIGNOFF)/rba8800; \
 	  status=$$?; $(MAKE) g8800-own-checks || status=1; \
 	  { $(MAKE) g8800-handoff && $(MAKE) g8800-check-handoff; } || status=1; exit $$status
