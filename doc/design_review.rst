@@ -566,3 +566,227 @@ the requirements, the part's limits and the Plan, is listed from 28 on.
      - The Plan states the part's window once, and the Limits section names
        the level of each window.
      - The metrics checks.
+
+Tape-out base and ECO 2
+-----------------------
+
+The section Tape-out base and ECO 2 of the Plan of rba changes the physical
+architecture. Findings 39 to 43 come from a budget review of the section, by
+a reader with no part in it, working from the Plan, the Interface, the APB
+unit, the flow scripts and the sign-off help; no flow was run. It looked for
+faults in normal operation, at limits and mode changes, and against the
+budgets, and each fix is in the Plan, the Interface or the sign-off
+configurations as stated. An independent reading of the corrected section,
+given only the requirements, the locked limits and the Plan, is listed from
+44 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - Bits 30, 29, 28 and 25 of ``ID`` have no flop behind them. The APB
+       unit registers its read data in the setup phase as
+       {``read_top``, 7'b0, ``read_low``}, so bits 30 to 24 are tied to 0.
+       A decode of ``apb_paddr`` ORed straight onto those ports starts at
+       10 - 5 - 5 - 0.033 ns = -33 ps before its first gate and fails
+       setup in ``func`` and ``coloff``. The change also takes most of four
+       clusters, so a configuration column with only four would be spent
+       by this one fix.
+     - high
+     - ECO 2 loads a spare ``pclk`` flop like ``read_low`` for those four
+       bits and drives each of their ports through a spare buffer. Bits 10
+       and 0 are ORed into the read data ahead of ``read_low``. The change
+       is counted cell by cell before the ECO script is written, and the
+       configuration column holds at least eight clusters.
+     - Sign-off of ``rba_eco2``: setup slack in ``func`` and ``coloff``,
+       ``port_buffers`` and ``frozen``. The patched testbench's reads of
+       ``ID`` on the final netlist of ``rba_eco2``.
+   * - 40
+     - The allowance for constant ``apb_prdata[24]`` to ``[30]`` stood in
+       the shared sign-off settings that every level includes. After ECO 2
+       bits 25, 28, 29 and 30 switch, so on ``rba_eco2`` those names match
+       no constant output and fail, while taking them out of the shared
+       settings fails the structure check of every other level. The
+       Interface's rule that every register resets to 0 no longer holds
+       either.
+     - medium
+     - The allowance moves into each level's own sign-off configuration,
+       and ``rba_eco2`` lists only bits 24, 26 and 27. The Interface states
+       ``ID`` as the one register with a fixed value instead of reset 0.
+     - Sign-off of every level on the release commit.
+   * - 41
+     - A cluster on each side of a lane's RFs, in the lane's own domain,
+       cannot be placed for lane 5. Its value RF sits in column 2 at
+       x = 67.824 um, whose halo ends at 77.480 um, against the region's
+       edge at 77.760 um. The 0.28 um left cannot take a cluster, and east
+       of it lies the configuration column, always-on and on ``pclk``.
+     - medium
+     - Every lane band holds at least two clusters in its own domain, one
+       west of the level RF column and one in a channel between RF
+       columns.
+     - The placement check of the spares, which counts clusters by band and
+       domain, in the placement checks of ``rba_spare`` and in CI, shown
+       failing once on a layout without one of a band's clusters.
+   * - 42
+     - The spare mix named cells that the flow bars. The small-drive xp33
+       and xp5 cells match the flow's don't-use pattern ``*xp*``, and a
+       flop with reset pins can only be a ``DFFASRHQN``, which is barred
+       too.
+     - low
+     - The cluster is named cell by cell from allowed cells: one
+       ``DFFHQNx1`` (no reset pin), one each of ``NAND2x1``, ``NOR2x1``,
+       ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, two ``INVx1``, one
+       ``BUFx2`` and one ``TIELOx1``, 1.137 um2 by the kit's Liberty. About
+       56 clusters make the 1.5% of the routed cell area.
+     - The spare-cell report of ``rba_spare`` (cells by type, area,
+       clusters by band and domain).
+   * - 43
+     - ``ID`` cannot tell the earlier parts apart. Only 4.1 answers 0x010,
+       and 1.0, 1.1, 2.0, 3.0 and 4.0 all answer it as unmapped, so a
+       compact part and a 4.0 part read the same.
+     - low
+     - The Plan and the Interface say what ``ID`` identifies: the part and
+       its revision from 4.1 on, and otherwise only a part released before
+       4.1.
+     - The Interface of rba, section Registers.
+   * - 44
+     - A read of ``ID`` whose setup phase falls in the last cycles of the
+       APB reset could complete with bits 30, 29, 28 and 25 at 0, if the
+       new flop cleared on ``prst`` while ``read_low`` were decided again
+       after it.
+     - medium
+     - ``read_id`` is loaded exactly as ``read_low``: cleared on ``prst``
+       and on the transfer, loaded in the setup phase, held otherwise. An
+       access that waits through the reset is decided again once ``prst``
+       falls, for both alike.
+     - The patched testbench (``test=regs``) reads ``ID`` at offsets of -2
+       to 5 cycles around the end of ``presetn`` on the RTL, on the
+       synthesized netlist and on the final netlist of ``rba_eco2``.
+   * - 45
+     - The one negative address test, 0x014, differs from 0x010 in
+       ``apb_paddr[2]`` only. A decode of ``apb_paddr[4:2]`` alone would
+       pass it, answer aliases such as 0x030 as ``ID`` and OR 0x0401 into
+       mapped registers.
+     - medium
+     - The ECO decodes all ten bits of ``apb_paddr[11:2]``, as the base's
+       decode does. The patched testbench reads 0x010 with each decoded
+       bit flipped in turn and compares all 32 bits with the register
+       model.
+     - The patched testbench (decode-width reads), and the gate check of
+       the ECO's network against the patched RTL.
+   * - 46
+     - A miswired clear would leave the ``ID`` flop at 1 after its
+       transfer, so that every later read shows 0x7200_0000 on top of its
+       value. No test read a register straight after ``ID``.
+     - medium
+     - Back-to-back reads of ``ID`` then ``STATUS``, and a write of ``ID``
+       then a read of ``STATUS``, with no idle cycle, are added to the
+       patched testbench.
+     - The patched testbench, and the sign-off's mutants of the patched
+       RTL.
+   * - 47
+     - The new ``pclk`` paths from ``apb_paddr``, ``apb_psel``,
+       ``apb_penable`` and ``apb_pwrite`` into the ``ID`` flop and the new
+       gates ahead of ``read_low[0]``, ``read_low[10]`` and
+       ``apb_pslverr`` have no hold budget, and a metal-only change has no
+       delay cells to mend a miss.
+     - medium
+     - The ECO taps the base's own decode and qualifier nets, downstream
+       of the hold buffers that the base's repair placed, and adds at most
+       three gates to any path from an APB input.
+     - Sign-off hold at FF in ``func`` and ``coloff`` on ``rba_eco2``.
+   * - 48
+     - An exception for the used spares as whole instances could hide a
+       used spare that was moved or resized.
+     - medium
+     - The ECO script compares every cell's master, place and orientation
+       with the base, used spares included, and stops on any change. The
+       sign-off's ``[frozen]`` table excepts nothing: a used spare changes
+       only its connections, which no kept item compares, so a moved or
+       resized spare still fails ``base_layers``.
+     - The ECO report (cells added, removed, moved or resized: 0), and the
+       sign-off's ``frozen`` check with its goals of 0.
+   * - 49
+     - A bound of "at most the ECO script's count" on ``nets_rerouted``
+       would let a script that reroutes the whole block pass.
+     - medium
+     - The bound is a fixed number in ``signoff/rba_eco2.toml``, the 26
+       nets whose pins the ECO's network changes, and the ECO script stops
+       when the wire of any other net differs from the base.
+     - The ``nets_rerouted`` goal of ``rba_eco2`` and the ECO report's
+       list of nets rerouted without a change of pins (none).
+   * - 50
+     - If CI stopped before the spares were placed, their check would find
+       none and fail, or be skipped and never see their ties and clocks.
+     - medium
+     - The spares are placed within the placement stage, after global
+       placement and before repair, so CI's placement of ``rba_spare``
+       holds them.
+     - CI's spare-cell step and its failing cases on ``rba_spare``'s
+       placed layout.
+   * - 51
+     - ``ID`` stood only in the Plan, while the Interface holds the register
+       table, and the hand-off Liberty of 4.1 needs arcs from ``pclk`` to
+       the four new output bits.
+     - medium
+     - The Interface's register table has ``ID`` from release 4.1. The
+       views of ``rba_eco2`` are written from its own routed database.
+     - The hand-off read-back of ``rba_eco2``.
+   * - 52
+     - The net from the ``ID`` flop to four spare buffers at the ports can
+       be long, with no slew, capacitance or antenna figure.
+     - low
+     - The ECO takes the free buffers nearest each port.
+     - Sign-off's electrical and antenna checks on ``rba_eco2``.
+   * - 53
+     - The used flop keeps its spare's name and holds the inverse of
+       ``read_id``, and the base has 56 flops that the RTL lacks, so the
+       equivalence pairing is not stated.
+     - low
+     - The ECO's flop holds ``read_id`` itself, and an inverter after its
+       inverted output gives the value. Sign-off's ``equiv`` and ``rtl``
+       pair the renamed register by function. The project's equivalence
+       check pairs registers by name, so it compares a copy of the final
+       netlist in which the spare flop takes the RTL register's name
+       (``eco/eco2_names.py``), while the layout keeps the spare's own.
+     - Sign-off's ``equiv`` and ``rtl`` checks on ``rba_eco2``, and
+       ``make eco2-eq-final``.
+   * - 54
+     - A spare flop, a plain ``DFFHQNx1`` on no chain, looks like a
+       functional flop that the scan swap missed.
+     - low
+     - Spares are told apart by their names and tied inputs, in the spare
+       check. The ``ID`` flop of 4.1 is its one functional flop off the
+       chains (Plan, section Test).
+     - The scan shift check on both levels, and the spare check on
+       ``rba_spare``.
+   * - 55
+     - One ``TIELOx1`` holds 18 inputs of its cluster.
+     - low
+     - No limit applies, since neither the cell library nor the
+       constraints limit fanout. The tie's load is 18 gate inputs on a
+       short net.
+     - Sign-off's electrical check on ``rba_spare``.
+   * - 56
+     - The list of what a metal-only ECO can do left out isolation. The
+       switched lanes' port buffers and clamps sit in the always-on west
+       strip, which holds no spares, and a spare in ``PD_COL`` cannot
+       drive an always-on net or a port unclamped.
+     - low
+     - The Plan lists these cases among those that need new base layers.
+     - The Plan of rba, section Tape-out base and ECO 2.
+   * - 57
+     - A cluster's domain could be set twice: by its place at insertion,
+       and by its connections in the later domain step, which would take a
+       region spare flop out of the group before the tree exists.
+     - low
+     - The flow step checks after its own domain step that no spare has
+       changed domain and stops otherwise.
+     - The spare check's domain fault on the placed and the routed layout
+       of ``rba_spare``.

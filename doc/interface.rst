@@ -360,6 +360,11 @@ return the register in the access phase. Addresses are byte addresses.
      - ``NODES``
      - RW
      - [5:0] number of schema nodes
+   * - 0x010
+     - ``ID``
+     - RO
+     - [31:16] ``PART`` = 0x7200, [15:8] ``MAJOR`` = 4, [7:0] ``MINOR`` = 1,
+       from release 4.1
    * - 0x040 + 4*i
      - ``LANE_CFG[i]``
      - RO
@@ -372,8 +377,17 @@ return the register in the access phase. Addresses are byte addresses.
      - node ``n`` < 32: [4:0] ``PARENT``, [6:5] ``REP`` (0 required,
        1 optional, 2 repeated, 3 reserved), [7] ``LEAF``, [10:8] ``LANE``
 
-Unused bits read 0. The reset value of every register is 0, and no read
-returns an unknown bit once ``presetn`` has ended.
+Unused bits read 0. No register but ``ID`` has a field in bits 30 to 24,
+so those bits read 0 in every other register, and in all registers of
+releases before 4.1. The reset value of every register is 0, except ``ID``, whose
+value is fixed instead: every read of it returns 0x7200_0401 once
+``presetn`` has ended. No read returns an unknown bit once ``presetn`` has
+ended.
+
+``ID`` is present from release 4.1 and gives the part and its revision.
+Releases before 4.1 answer 0x010 as an unmapped address, so a part that
+does is one released before 4.1, and ``ID`` cannot tell those releases
+apart.
 
 ``LANE_CFG`` shows the settings that the walker last produced for a
 successful ``COMMIT``, but reads 0 whenever ``CFG_VALID`` reads 0. The
@@ -445,8 +459,8 @@ changes can show a mix of the old and the new mask.
 
 An access gets ``apb_pslverr`` and changes nothing when:
 
-* the address is not in the table, or the write goes to ``STATUS`` or
-  ``LANE_CFG``;
+* the address is not in the table, or the write goes to ``STATUS``,
+  ``LANE_CFG`` or ``ID``;
 * a write has any ``apb_pstrb`` bit low;
 * it writes ``NODES``, ``NODE[n]`` or ``COMMIT`` while ``ENABLE`` is 1 or
   ``BUSY`` is 1;

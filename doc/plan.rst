@@ -20,7 +20,10 @@ Everything else is on ``VDD``. Both rails are 0.7 V. The speed grade
 ``rba8800`` runs the same function at 1.1 GHz beside a DDR5-8800 channel, as
 described under Speed grade 8800, and the compact part ``rba7200c`` runs
 release 1.1's function at 900 MHz in the chip's narrower slot, as described
-under Compact part.
+under Compact part. The tape-out base ``rba_spare`` (release 4.0) lays out
+release 1.1's function again with spare cells, and ECO 2 (``rba_eco2``,
+release 4.1) adds an ``ID`` register to it by metal only, as described under
+Tape-out base and ECO 2.
 
 What is seen at the ports and registers is specified in the Interface of rba,
 and this plan does not repeat it. Here we explain how the block is built,
@@ -914,6 +917,13 @@ are ``LANES + 2`` = 9 bits wide. The chain order is written out by the flow
 for the shift simulation (``build/flow/scan_chains.txt``), and the lengths
 above are from the scan swap of the routed run (``build/flow/3_scan.log``).
 
+Spare flops (Tape-out base and ECO 2) are on no chain. They are plain
+``DFFHQNx1`` cells, inserted after global placement and so never swapped for
+scan flops, and with D tied low and the output open they hold nothing that a
+scan test could observe. A spare on a chain would also make each ECO that
+uses it cut and rejoin the chain by metal. The spare flop that ECO 2 uses for
+``ID`` therefore stays off the chains in release 4.1.
+
 The kit's RF simulation models do not match their own LEF and Liberty pins
 and OR new data into old. The project has its own models of both RFs, written
 from the Liberty pins with plain writes under the bit mask, and uses them for
@@ -1451,6 +1461,282 @@ the rail check, and every read-back of the hand-off views, with the
 pin-compatibility read-back holding the west pins to 1.0's place, layer and
 order and the east pins to 1.0's order, layer and y.
 
+Tape-out base and ECO 2
+-----------------------
+
+No release so far has spare cells, so any fix after tape-out would need new
+base layers. The tape-out base of the DDR5-7200 part, ``rba_spare``
+(release 4.0), is release 1.1's function at 900 MHz with spare cells
+designed in. It is synthesized from release 1.1's sources (``make
+eco1-src``) and laid out again on 1.0's outline, signal pins, grid, bump
+offset of (15, 0) um and constraints. Sign-off reads
+``signoff/rba_spare.toml``, which includes the locked
+``signoff/rba.limits.toml`` as release 1.1's configuration does, so the
+level holds every target of release 1.0: setup and hold in every mode and
+corner, the port budgets, the SLVT share, utilization in 1.0's routed
+window of 52.9% to 54%, a drop of at most 2.4%, the layers, pins, latency
+and throughput, and the rail, isolation, scan, reset and APB read checks.
+Releases 1.0 to 3.0 keep their layouts byte for byte.
+
+ECO 2, level ``rba_eco2`` (release 4.1), uses these spares to add a
+read-only ``ID`` register by metal only, on the routed database of
+``rba_spare``.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+Spares come in one cluster type, built only from cells that the flow
+allows. Its don't-use list bars the small-drive xp33 and xp5 cells, which
+match ``*xp*``, and the only flops with reset pins are ``DFFASRHQN``, which
+are barred too. The cluster's flop is therefore ``DFFHQNx1``, which has no
+reset pin. The design's flops reset synchronously, so a spare flop that
+needs a reset gets it from a gate ahead of D. The areas are the kit's:
+
+=============  =====  ===========
+Cell           Count  Area (um2)
+=============  =====  ===========
+``DFFHQNx1``   1      0.292
+``NAND2x1``    1      0.087
+``NOR2x1``     1      0.087
+``AOI22x1``    1      0.146
+``OAI22x1``    1      0.146
+``XOR2x1``     1      0.175
+``INVx1``      2      0.087
+``BUFx2``      1      0.073
+``TIELOx1``    1      0.044
+cluster        10     1.137
+=============  =====  ===========
+
+The ``TIELOx1`` holds every spare input of its cluster low. The flop has
+only an inverted output, and one of the two inverters can restore it. The
+buffer is there for a port or a long net. A cluster takes 4.21 um of row.
+
+Count and area
+~~~~~~~~~~~~~~
+
+About 1.5% of the routed standard-cell area goes to spares. Release 1.0
+routed 4,277 um2 of cells and taps, so the spares take about 64 um2, which
+is about 56 clusters. On the 13,150 um2 core they add about 0.49 points of
+utilization to 1.0's 52.92%, about 53.4%, inside 1.0's window of 52.9% to
+54%. These figures are planned. The runs record gives the count and the
+utilization of the routed layout.
+
+===========================  ==================================
+Figure                       Planned
+===========================  ==================================
+routed cells and taps (1.0)  4,277 um2
+spares, 1.5% of it           about 64 um2
+clusters of 1.137 um2        about 56
+utilization                  52.92% + 0.49 points, about 53.4%
+===========================  ==================================
+
+Spread by band and domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare is only of use near the logic that a fix touches, so the clusters
+follow the data flow. Each cluster lies wholly in one domain, outside the RF
+halos and the always-on strip along the west edge. A cluster in ``PD_COL``
+is on ``VDD_COL`` and may serve only the region's logic, since an always-on
+net through it would go unknown with the rail off. The minimums are:
+
+=================================================  ==============  ============  ========
+Area                                               Domain          Clock         Clusters
+=================================================  ==============  ============  ========
+each lane band, west of the level RF column        the lane's      ``clk_core``  1
+each lane band, in a channel between RF columns    the lane's      ``clk_core``  1
+configuration column                               always-on       ``pclk``      8
+=================================================  ==============  ============  ========
+
+That makes at least 22 clusters. The rest fill the free core evenly, the
+area around the merge included.
+
+The rule for the lane bands comes from lane 5. A cluster on each side of a
+lane's RFs cannot hold there. Lane 5's value RF sits in column 2 at
+x = 67.824 um, whose halo ends at 77.480 um, and the region ends at
+77.760 um, so only 0.28 um remain east of it. Beyond the region lies the
+configuration column, always-on and clocked by ``pclk``. The channels
+between RF columns are 4.6 to 4.7 um wide and hold no RF in any band, and
+the lane logic west of the level RF column is at least 14.7 um wide.
+
+The configuration column gets at least eight clusters because APB and
+schema fixes are the likeliest, and ECO 2 alone takes most of four of them
+(below).
+
+Clocks and ties
+~~~~~~~~~~~~~~~
+
+Each spare flop takes its domain's clock from the tree at the base:
+``clk_core`` in the lane bands and around the merge, ``pclk`` in the
+configuration column, and in the region the region's branch of
+``clk_core``. Its clock pin is connected before the clock tree is built, so
+the tree drives it like any other sink, and an ECO that uses it leaves the
+clock tree as it is. D and every other spare input are tied low, and the
+outputs are left open. A tied D is a constant pin, not an unconstrained
+endpoint, and an open output starts no path. The spare flops are on no
+scan chain (Test).
+
+Insertion
+~~~~~~~~~
+
+A flow step inserts the clusters after global placement and before the
+clock tree. It finds the bands, the RF columns and their channels, the
+region and the configuration column by query on the floorplan, places each
+cluster in free rows of its area, connects its tie net and its clock, fixes
+it in place and keeps it from repair. Detailed placement then legalizes the
+other cells around the clusters, and their tie nets and clocks are routed
+with the rest. A cluster joins the region's group by its place, since its
+connections do not tell its domain.
+
+On this level the flow also keeps every port buffer from repair, because
+one placed variant of the compact part lost the port buffer of
+``apb_paddr[3]`` in repair.
+
+A placement check counts the clusters by band and domain, their cells by
+type and their area, and fails on a band without its clusters. It runs in
+the placement checks of ``rba_spare`` and in CI, and its failing case is a
+layout from which one band's cluster was removed. Its report is the level's
+spare-cell report.
+
+What a metal-only ECO can do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO adds no cell and moves or resizes none. Only nets are
+routed again, and the base layers, pins and clock tree stay as the tape-out
+base has them. Within that, an ECO can:
+
+* rewire the spare gates near the change, and cut or reconnect pins of
+  existing cells;
+* use a spare flop on the clock it already has, for instance for output
+  bits that have no flop behind them;
+* put a spare buffer on a port or a long net.
+
+It cannot add a cell type that the cluster lacks, use a flop on another
+clock or in another domain than its cluster's, or use more spares than lie
+near the change. Nor can it reach the switched lanes' ports: their port
+buffers and clamps sit in the always-on west strip, which holds no spares,
+and a spare in ``PD_COL`` must not drive a port or an always-on net,
+because it would go unknown with ``VDD_COL`` off. A new signal out of the
+region would also need a clamp. A fix that needs any of these needs new
+base layers.
+
+ECO 2 and the ID register
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds a read-only register ``ID`` at APB offset 0x010, which every
+earlier release answers as unmapped (``apb_pslverr``, data 0):
+
+=========  ==========  ======
+Bits       Field       Value
+=========  ==========  ======
+[31:16]    ``PART``    0x7200
+[15:8]     ``MAJOR``   4
+[7:0]      ``MINOR``   1
+=========  ==========  ======
+
+Every read of it returns 0x7200_0401, the first access after ``presetn``
+ends included. A read gets no ``apb_pslverr``. A write gets ``apb_pslverr``
+and changes nothing, as for ``STATUS``, and 0x014 and the other addresses
+outside the register table stay unmapped. ``ID`` is the one register whose
+value is fixed rather than reset to 0. From release 4.1 on, software reads
+the part and its revision there. A part that answers 0x010 as unmapped was
+released before 4.1, and those releases cannot be told apart by it.
+
+The RTL and testbench change is ``eco/eco2.patch`` on release 1.1's
+sources, applied by make to a copy, as ECO 1's patch is. The patched
+testbench reads ``ID`` (its value, no error), writes it (an error, no
+change), reads 0x014 (unmapped) and reads ``ID`` in the first ``pclk``
+cycle after ``presetn`` ends. It must fail on ``rba_spare``'s final
+netlist.
+
+The APB unit decides each access in its setup phase and registers the read
+data then (``read_low`` for bits 23 to 0, ``read_top`` for bit 31), so no
+path runs from an APB input to an APB output within one cycle. Bits 30 to
+24 come from no flop and are tied to 0. A decode of ``apb_paddr`` driven
+straight onto those ports would start with 10 - 5 - 5 - 0.033 ns = -33 ps
+(the ``pclk`` period, the APB budget on each side and the uncertainty) and
+fail setup in ``func`` and ``coloff``. ECO 2 therefore:
+
+* ORs the ``ID`` decode into bits 10 and 0 of the read data ahead of
+  ``read_low``, whose flops exist;
+* loads a spare ``pclk`` flop like ``read_low``, set in the setup phase of
+  a read of ``ID`` and cleared at the transfer and in reset, and drives
+  bits 30, 29, 28 and 25 from it;
+* drives each of those four ports through a spare buffer of its own, as
+  every other output has.
+
+Built from two-input gates alone, with the address decode, the read
+qualifier and the error term, the change would come to about 23 cells
+(about 16 two-input gates, two or three inverters, one flop and four
+buffers). The base's netlist already holds most of that logic, so the ECO
+taps it. The network script (``eco/eco2_patch.py``) finds, by their function
+of ports and registers, the nets that decode ``apb_paddr[5:2]`` = 4'b0100
+and ``apb_paddr[11:6]`` = 0, the read qualifier of the setup phase
+(``psel``, not ``pwrite``, not in reset, not the transfer) and the hold
+term, and counts the change cell by cell before the layout script runs:
+
+==========  ============  ====================================================
+Cell        Spare         Function
+==========  ============  ====================================================
+load_1      ``NAND2x1``   not (upper bits zero and read in the setup phase)
+load_id     ``NOR2x1``    ``load_id``: a read of ``ID`` is decided
+id_1        ``AOI22x1``   not (hold and ``read_id``, or ``load_id``)
+id_d        ``INVx1``     D of the flop, which holds ``read_id``'s complement
+read_id_n   ``DFFHQNx1``  the ``read_id`` register, on ``pclk``
+read_id     ``INVx1``     ``read_id``
+id_bit30    ``BUFx2``     ``apb_prdata[30]``, and likewise 29, 28 and 25
+low0_d      ``XOR2x1``    ``read_low[0]``'s next state, old value or ``load_id``
+low10_d     ``XOR2x1``    ``read_low[10]``'s next state, old value or ``load_id``
+error_d     ``XOR2x1``    ``apb_pslverr``'s next state, old value and not
+                          ``load_id``
+==========  ============  ====================================================
+
+That is 13 cells from six clusters: one flop, four buffers, two inverters
+and six gates. An ``XOR2x1`` serves as the OR and the AND-NOT because a read
+of ``ID`` is decided exactly when the old next state of ``read_low[0]`` and
+``read_low[10]`` is 0 and that of ``apb_pslverr`` is 1. A check
+(``eco/eco2_cells_check.py``) compares every changed next state and port
+of the network with the patched RTL on all values of its inputs. The four
+port buffers that drove the tie cells' 0 are left without a load.
+
+The ECO stage is a script on ``rba_spare``'s routed database. It finds the
+nearest free spares of each type that it needs by query, connects them and
+routes only the nets that it changed. It never places, moves or resizes a
+cell.
+
+Sign-off of ECO 2
+~~~~~~~~~~~~~~~~~
+
+``signoff/rba_eco2.toml`` includes the locked limits and takes the patched
+RTL's synthesis as its synthesized netlist. Its frozen table starts from
+``rba_spare``'s final DEF and keeps the ports, pins, pin order, outline,
+clock tree and base layers. The spare cells that the ECO uses keep their
+masters and places and change only their connections, which none of the
+kept items compares, so the table needs no exception for them (sign-off
+fails an exception that matches no change). Its goals are:
+
+==================  ==================================================
+Goal                Limit
+==================  ==================================================
+``cells_added``     0
+``cells_removed``   0
+``cells_moved``     0
+``cells_resized``   0
+``nets_rerouted``   26, the nets whose pins the ECO's network changes
+==================  ==================================================
+
+Sign-off allows named outputs to be constant when a configuration lists
+them. Bits 30 to 24 of ``apb_prdata`` were constant on every level, and the
+list stood in the shared settings (``signoff/rba_common.toml``). On
+``rba_eco2`` bits 30, 29, 28 and 25 switch, so the list moves into each
+level's own configuration, and ``rba_eco2`` keeps only bits 24, 26 and 27.
+
+Both levels get every own check of release 1.1 on their final netlist and
+layout (scan shift, the reset and APB read checks, isolation with
+``clk_core`` running and stopped, the metrics and the rail check), the
+equivalence of each final netlist with its RTL, and every read-back of
+1.0's hand-off views. The pin-compatibility read-back holds every signal
+pin and the pin order to 1.0's.
+
 Limits and checks
 -----------------
 
@@ -1485,7 +1771,7 @@ outline:
      - 14,189
 
 The project's own scripts measure utilization (52.9% to 54% once routed for
-releases 1.0 and 1.1, with the grade's and the part's windows in their
+releases 1.0, 1.1, 4.0 and 4.1, with the grade's and the part's windows in their
 sections), aspect ratio, pin order, the SLVT share (at most 25% of cells),
 port-register skew, the rail of each region cell and clamp, the four-state
 isolation simulation and the scan shift, and read back every hand-off
