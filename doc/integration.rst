@@ -40,6 +40,21 @@ not a change to 1.1. Release 3.0 adds the compact part, 1.1's function at
 900 MHz in the narrower slot of the chip's cost-reduced floorplan, described
 under Compact part. It is a third part.
 
+Release 4.0 is the tape-out base of the DDR5-7200 part: 1.1's function laid
+out again on 1.0's outline, pins, grid and bump offset, with spare cells
+for later fixes by metal only. Its abstract and pin order equal 1.0's
+(``make spare-check-handoff``), so it takes 1.1's place with no change to
+the chip's floorplan or routing, but its GDS, netlist, SPEF and timing
+models are new throughout. Release 4.1 is ECO 2 on 4.0 by metal only. It
+adds the read-only register ``ID`` at APB offset 0x010, which reads
+0x7200_0401, so that software can read the part and its revision. Releases
+before 4.1 answer that address as unmapped. The abstract, pin order and
+base layers of 4.1 equal 4.0's, and only the metal of 26 nets inside the
+APB logic changes, so a mask set of 4.0 takes 4.1 with new metal masks
+alone. ``apb_prdata[30]``, ``[29]``, ``[28]`` and ``[25]`` are now driven
+from a register through a buffer, with 4.1's timing models giving their
+arcs from ``pclk``.
+
 Speed grade 8800
 ----------------
 

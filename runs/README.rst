@@ -5,8 +5,9 @@ One row for each run of the flow that decided something. Figures are the
 reports' own, setup at SS and hold at FF in the worst mode, unless a
 column says otherwise. The record check compares the runs of 1.0 with the
 rows named ``rba`` in ``signoff.csv``, those of ECO 1 with the rows
-named ``rba_eco1``, and those of speed grade 8800 and the compact part with
-``rba8800`` and ``rba7200c``. Cell area is the standard cells' area without the
+named ``rba_eco1``, those of speed grade 8800 and the compact part with
+``rba8800`` and ``rba7200c``, and those of the tape-out base and ECO 2 with
+``rba_spare`` and ``rba_eco2``. Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
 cause and what followed.
@@ -269,6 +270,29 @@ cause and what followed.
      - 4,203
      - 63.6%
      - 13_release_3_0
+   * - Tape-out base, release layout with 56 spare clusters
+     - ``d0b4a3a``
+     - SIGNOFF PASS, recorded as ``rba_spare``
+     - +93.8
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 4,247
+     - 53.8%
+     - 14_tapeout_base
+   * - ECO 2 on the tape-out base, 13 spare cells by metal only
+     - ``1d6771e``
+     - SIGNOFF PASS, recorded as ``rba_eco2``; 0 cells added, removed,
+       moved or resized, 26 nets rerouted
+     - +93.8
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 4,247
+     - 53.8%
+     - 14_tapeout_base
 
 Records:
 
@@ -287,6 +311,7 @@ Records:
    11_release_2_0
    12_compact
    13_release_3_0
+   14_tapeout_base
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
