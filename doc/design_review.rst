@@ -697,9 +697,10 @@ given only the requirements, the locked limits and the Plan, is listed from
        ``apb_pslverr`` have no hold budget, and a metal-only change has no
        delay cells to mend a miss.
      - medium
-     - The ECO taps the base's own decode and qualifier nets, downstream
-       of the hold buffers that the base's repair placed, and adds at most
-       three gates to any path from an APB input.
+     - The ECO taps the base's own decode and qualifier nets rather than
+       the ports, so each new path keeps the base's input buffers and
+       gates ahead of it, and adds at most three gates to any path from an
+       APB input.
      - Sign-off hold at FF in ``func`` and ``coloff`` on ``rba_eco2``.
    * - 48
      - An exception for the used spares as whole instances could hide a

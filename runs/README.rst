@@ -312,6 +312,7 @@ Records:
    12_compact
    13_release_3_0
    14_tapeout_base
+   15_release_4
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
