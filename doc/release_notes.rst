@@ -81,8 +81,9 @@ resized, nets rerouted)
 
 CI runs the tape-out base through placement with its spare check, the
 check's failing cases and its early sign-off, and ECO 2's function
-sign-off. The release runs on the release commit ``f9e6e02`` are in
-``runs/15_release_4.rst``.
+sign-off. On the release commit ``2f52333`` every level's ``signoff run
+--release`` passed, within a clean-checkout ``make signoff`` that rebuilt
+all six layouts byte for byte (``runs/15_release_4.rst``).
 
 Release 3.0
 -----------

@@ -293,6 +293,18 @@ cause and what followed.
      - 4,247
      - 53.8%
      - 14_tapeout_base
+   * - Releases 4.0 and 4.1, clean checkout
+     - ``2f52333``
+     - SIGNOFF PASS for all six levels with the release bars, and ``make
+       signoff`` from a clean checkout, every layout rebuilt byte for byte
+     - +93.8
+     - 0
+     - +5.0
+     - 0
+     - 0 judged
+     - 4,247
+     - 53.8%
+     - 15_release_4
 
 Records:
 
