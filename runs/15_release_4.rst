@@ -106,7 +106,7 @@ Own checks and read-backs of the two new levels, from the same run:
    metrics: slvt         1.6% (455 of 28503)    at most 25.0%        PASS
    metrics: PASS
    rails: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   make spare-eq-final: EQUIVALENT (exit 0)
    spare_check: 56 clusters named, 56 whole and free, 11 in the configuration column
    spare_check: PASS
    handoff lib: SS: 1439 ports, 2812 setup and hold slacks compared, most optimistic +0.22 ps ...
@@ -128,13 +128,14 @@ Own checks and read-backs of the two new levels, from the same run:
    apb read check: PASS, 177 register reads known, 1266 output beats, 5356 clk_core cycles
    metrics: PASS
    rails: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   make eco2-eq-final: EQUIVALENT (exit 0)
    handoff lib: SS: 1439 ports, 2820 setup and hold slacks compared, most optimistic +0.22 ps ...
    handoff lib: FF: 1439 ports, 2820 setup and hold slacks compared, most optimistic +0.13 ps ...
    handoff: every view in build/eco2/handoff reads back
    handoff compat: the abstract and pin order equal the base
 
-"The base" in the compatibility lines is release 1.0's abstract and pin
+The two equivalence lines stand for the equivalence checker's verdict line,
+shortened. "The base" in the compatibility lines is release 1.0's abstract and pin
 order (``build/flow/6_final.lef`` and ``rba_pins.txt``): every signal pin
 (1,446 of 1,446 shapes) and the pin order (1,447 of 1,447 lines) of both
 new levels equal 1.0's, and so do the supply shapes (163 of 163). The four
