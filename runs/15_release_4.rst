@@ -166,7 +166,9 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone of ``2f52333`` with an empty ``HOME``, alone
-on the machine: 22 passed, 0 failed, in 9 min 30 s. The longest steps were
+on the machine: 22 passed, 0 failed, in 9 min 30 s. A second run alone, on
+the record's commit ``7704a5d`` (documents only changed), passed the same 22
+steps in 13 min 55 s. In the first run the longest steps were
 the early sign-offs (183 s to 235 s each, the compact part's the longest)
 and the three function sign-offs (154 s to 163 s). An earlier run of the
 same steps beside a ``make signoff`` of four levels took 22 min 54 s, so CI
