@@ -24,7 +24,11 @@ set scan_in_nets [get_nets -of_objects [get_ports scan_in*]]
 set_dont_touch $scan_in_nets
 
 # Global placement
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+set placement_options {-timing_driven}
+if {$place_routability} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options -density $::env(PLACE_DENSITY)
 
 # Guide regions
 # The detailed placer keeps all other cells out of a region, and pushed

@@ -189,6 +189,13 @@ proc connect_supplies {} {
   puts "connect_supplies: [dict get $counts VDD] pins on VDD, [dict get $counts VDD_COL] on VDD_COL"
 }
 
+# Global placement
+# The placer swells cells where its route estimate runs over, and on rba it
+# always does. Whether the swelling is kept or taken back then turns on small
+# changes of the netlist. Kept, it costs about 12% of the wire and saves no
+# global routing overflow, so a level can place without it.
+set place_routability 1
+
 # Spare cells
 # A tape-out base names its cluster as master and count pairs, in row order,
 # and how many clusters it places, at least spare_config_clusters of them in
