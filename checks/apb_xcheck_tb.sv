@@ -17,6 +17,12 @@ module apb_xcheck_tb;
     `include "apb_tasks.svh"
 
     localparam bit [11:0] LANE_CFG_BASE = 12'h040;
+    localparam bit [11:0] ID = 12'h010;
+
+    // A part with ID reads it too, and must return the value given as +id=HEX
+    bit [31:0] id_value;
+    bit read_id;
+    initial read_id = $value$plusargs("id=%h", id_value);
 
     // Lane 0 holds a required leaf and lane 4 an optional one, so that one
     // switched lane streams too. Every entry is a one-entry record with a value.
@@ -37,6 +43,7 @@ module apb_xcheck_tb;
     int beats = 0;
     int reads = 0;
     int unknown_reads = 0;
+    int wrong_id_reads = 0;
     int value_count [2] = '{0, 0};
 
     `include "control_check.svh"
@@ -75,6 +82,7 @@ module apb_xcheck_tb;
             STATUS: return "STATUS";
             COMMIT: return "COMMIT";
             NODES: return "NODES";
+            ID: return "ID";
         endcase
         if (address >= NODE_BASE) return $sformatf("NODE[%0d]", (address - NODE_BASE) / 4);
         return $sformatf("LANE_CFG[%0d]", (address - LANE_CFG_BASE) / 4);
@@ -86,6 +94,10 @@ module apb_xcheck_tb;
 
         apb_access(1'b0, address, '0, data, error);
         reads++;
+        if (read_id && address == ID && data !== id_value) begin
+            wrong_id_reads++;
+            $error("apb read check: ID reads %h, expected %h, at %t, %s", data, id_value, $realtime, when);
+        end
         if (!$isunknown(data) && error === 1'b0) return;
 
         unknown_reads++;
@@ -107,6 +119,7 @@ module apb_xcheck_tb;
         addresses.push_back(STATUS);
         addresses.push_back(COMMIT);
         addresses.push_back(NODES);
+        if (read_id) addresses.push_back(ID);
         for (int node = 0; node < 32; node++) addresses.push_back(NODE_BASE + 12'(4 * node));
 
         foreach (addresses[index]) check_read(addresses[index], when, data);
@@ -200,8 +213,12 @@ module apb_xcheck_tb;
             $error("apb read check: FAIL, %0d of %0d register reads had unknown bits", unknown_reads, reads);
             $finish;
         end
-        $display("apb read check: PASS, %0d register reads known, %0d output beats, %0d clk_core cycles",
-                 reads, beats, core_cycles);
+        if (wrong_id_reads > 0) begin
+            $error("apb read check: FAIL, %0d reads of ID gave a value other than %h", wrong_id_reads, id_value);
+            $finish;
+        end
+        $display("apb read check: PASS, %0d register reads known%s, %0d output beats, %0d clk_core cycles",
+                 reads, read_id ? $sformatf(", ID at %h", id_value) : "", beats, core_cycles);
         $finish;
     end
 
