@@ -44,8 +44,11 @@ check-reset-x:
 
 # Register reads from X and after each reset alone. It belongs to ECO 1, so
 # release 1.0's check-gates leaves it out.
+# APB_X_ARGS = +id=HEX reads ID too, which must return HEX
+APB_X_ARGS ?=
+
 check-apb-x:
-	$(call gate_check,apb_x,apb_xcheck_tb,)
+	$(call gate_check,apb_x,apb_xcheck_tb,,$(APB_X_ARGS))
 
 # Flops start from random values, so that an unknown can only come from the
 # region. The reset check covers the start from X.
