@@ -98,3 +98,33 @@ signoff-lp-function: $(LP_DIR)/design.json
 lp-bench-final: $(LP_DIR)/design.json
 	$(MAKE) --no-print-directory bench-netlist BENCH_SOURCES=$(LP_SRC) \
 	  BENCH_NETLIST=$(LP_FLOW)/6_final.v BENCH_NETLIST_DIR=$(LP_DIR)/bench_final
+
+# The added case on release 4.1's RTL. It must fail, at the first STATUS
+# read after a presetn that cut the transfer and nowhere else: with 4.1's
+# unreset acknowledge that read shows BUSY and no CFG_VALID (an erratum of
+# releases 1.0 to 4.1).
+LP_41_DIR := $(LP_DIR)/bench41
+LP_41_FAULT := read of 004 gave [0-9a-f]{8} pslverr 0, expected [0-9a-f]{8} pslverr 0 under mask [0-9a-f]{8}$$
+
+.PHONY: lp-bench-41
+
+lp-bench-41: $(ECO2_DIR)/design.json
+	@rm -rf $(LP_41_DIR) && mkdir -p $(LP_41_DIR)/src
+	@cd $(ECO2_SRC) && cp --parents $(ECO1_COPIED) $(abspath $(LP_41_DIR))/src/
+	@patch -p1 -s -N -r - --no-backup-if-mismatch -d $(LP_41_DIR)/src < lp/lp_tb.patch
+	@python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design["bench"]["plusargs"] = ["+test=commit_reset"]; json.dump(design, open(path, "w"), indent=2)' \
+	  $(LP_41_DIR)/src/design.json
+	@if BENCH_BUILD=$(abspath $(LP_41_DIR))/bench $(LP_41_DIR)/src/tb/run.sh; then \
+	  echo "$@: the added case passes on 4.1's RTL"; exit 1; \
+	fi
+	@log=$(LP_41_DIR)/bench/verilator/test=commit_reset.log; \
+	  test -f $$log || { echo "$@: no log"; exit 1; }; \
+	  grep -q '^BENCH FAIL: ' $$log || { echo "$@: the run did not end on its own count"; tail -5 $$log; exit 1; }; \
+	  sed -n 's/^BENCH FAIL at [0-9.]* ns: //p' $$log > $(LP_41_DIR)/mismatches.txt; \
+	  test -s $(LP_41_DIR)/mismatches.txt || { echo "$@: no mismatches"; exit 1; }; \
+	  if grep -Ev '$(LP_41_FAULT)' $(LP_41_DIR)/mismatches.txt | head -5 | grep .; then \
+	    echo "$@: mismatches other than the first STATUS read"; exit 1; \
+	  fi; \
+	  echo "$@: the added case fails on 4.1's RTL at $$(grep -c . $(LP_41_DIR)/mismatches.txt) first STATUS reads and nowhere else"; \
+	  sed 's/, offset .*//' $(LP_41_DIR)/mismatches.txt | sed 's/^/    /'
