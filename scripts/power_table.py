@@ -14,13 +14,13 @@ import collections
 import re
 import sys
 
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_core_col_root$|\w+_root$)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_core_col_root\d*$|\w+_root\d*$)")
 LANE_UNIT = re.compile(r"^u_lane\[(\d+)\]\.u_slice\.(u_\w+)")
 CONFIG_UNIT = re.compile(r"^u_config\.(u_\w+)")
-COUNTER_BIT = re.compile(r"u_offset_gen\.counter\[(\d+)\]")
+COUNTER_BIT = re.compile(r"u_offset_gen\.(?:counter\[(\d+)\]|g_gated\[(\d)\]\.)")
 LOOSE_KINDS = [("hold", "hold buffers"), ("input", "port buffers"), ("output", "port buffers"),
                ("rebuffer", "repair buffers"), ("load_slew", "repair buffers"), ("split", "repair buffers"),
-               ("wire", "repair buffers"), ("spare_", "spare cells")]
+               ("wire", "repair buffers"), ("remap", "repair cells"), ("spare_", "spare cells")]
 
 
 def cell_class(name, cell):
@@ -42,7 +42,8 @@ def unit_of(name, cell_kind):
         unit = "lanes " + match.group(2)
         bit = COUNTER_BIT.search(name)
         if bit:
-            unit += f" C[{int(bit.group(1)) // 32 + 1}]"
+            level = int(bit.group(1)) // 32 + 1 if bit.group(1) else int(bit.group(2))
+            unit += f" C[{level}]"
         return unit
     match = CONFIG_UNIT.match(name)
     if match:
