@@ -56,7 +56,7 @@ set_dont_touch $clock_gates
 puts "cts: [llength $region_pins] sinks on the PD_COL branch, root at ($root_x, $root_y)"
 
 # Tree
-clock_tree_synthesis -max_skew 40
+clock_tree_synthesis -max_skew 40 {*}$cts_options
 report_cts
 
 # Small clocks

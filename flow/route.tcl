@@ -59,6 +59,9 @@ report_stage_timing $::env(RESULTS_DIR)/7_groute_timing.rpt \
 
 # Repair on global routes
 repair_timing -setup -setup_margin 5
+if {$power_setup_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $power_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 assign_domains
 detailed_placement

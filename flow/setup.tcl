@@ -58,11 +58,19 @@ set tap_distance 25
 # Each RF's clock buffer hangs on the trunk this many stages below the clock
 # port, which sets how far ahead of its flops the RF is clocked.
 set rf_clock_stage 2
+# Options that a level adds to the tree builder's, such as a larger sink
+# cluster for fewer leaf buffers
+set cts_options {}
 
 # Hold repair
 # The repairs after the clock tree and on global routes keep this much hold
 # slack in hand at every corner.
 set hold_margin 5
+
+# Sizing for power
+# With a margin set, the repair on global routes gives the setup slack above
+# it back as smaller cells, before hold is repaired. Off by default.
+set power_setup_margin {}
 
 # Routing layers, within the specification's M1 to M7
 set min_signal_layer M2
