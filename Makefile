@@ -28,6 +28,10 @@ include eco/eco2.mk
 include eco/eco2_layout.mk
 include eco/eco2_signoff.mk
 include eco/eco2_handoff.mk
+include lp/lp.mk
+include lp/lp_layout.mk
+include lp/lp_signoff.mk
+include lp/lp_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64

@@ -1,0 +1,32 @@
+# Release 5.0: settings that flow/setup.tcl reads over its own
+
+# Floorplan
+# Release 1.0's outline, as its final DEF gives it. Release 1.1's netlist is
+# a little larger, and an outline solved from it could round to the next
+# step. The pins, the region and the RF columns follow from it as in 1.0.
+set die_size {94.176 150.660}
+
+# Global placement
+set place_routability 0
+
+# Spare cells
+# One cluster in one row, at the threshold of release 1.0's flops: 4.212 um
+# wide, 1.137 um2. 56 clusters are 63.7 um2, 1.5% of the 4,280 um2 of routed
+# cells and taps. The tie cell sits in the middle and holds every input.
+set spare_cells {
+  DFFHQNx1_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+}
+set spare_clusters 56
+set spare_config_clusters 8
+
+# Port buffers
+set keep_port_buffers 1
