@@ -96,6 +96,40 @@ estimate_parasitics -placement
 repair_timing -setup
 assign_domains
 
+# Clock gates at their registers
+# The placer leaves a gate where its enable logic pulls it, on average 15 um
+# from its flops, and the tree then buffers the long gated net and deepens
+# every other branch to match. A level can move each gate to the middle of
+# the registers that it clocks before the legalizer runs.
+if {$place_clock_gates} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+    incr moved
+  }
+  puts "place: $moved clock gates moved to the middle of their registers"
+}
+
 # Detailed placement
 detailed_placement
 check_placement -verbose

@@ -203,6 +203,8 @@ proc connect_supplies {} {
 # changes of the netlist. Kept, it costs about 12% of the wire and saves no
 # global routing overflow, so a level can place without it.
 set place_routability 1
+# Clock gates moved to the middle of their registers before legalization
+set place_clock_gates 0
 
 # Spare cells
 # A tape-out base names its cluster as master and count pairs, in row order,
