@@ -8,6 +8,14 @@ source $flow_dir/scenes.tcl
 read_scene_libraries
 read_db $::env(RESULTS_DIR)/7_route.odb
 set ::clock_tree_built 1
+# With a hold target of its own, a level reads the extracted wires before
+# the constraints, as sign-off does, since the port budgets count from the
+# mean clock arrival that the SDC finds when it is read.
+if {$eco_hold_target ne ""} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/7_eco_start.spef
+  read_spef $::env(RESULTS_DIR)/7_eco_start.spef
+}
 define_timing_scenes
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
@@ -15,7 +23,13 @@ set_layers
 set block [ord::get_db_block]
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {$eco_hold_target ne ""} {
+  read_spef $::env(RESULTS_DIR)/7_eco_start.spef
+  set hold_floor $eco_hold_target
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set hold_floor 0
+}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps on the routed design" \
@@ -24,7 +38,7 @@ puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps on the ro
 # A routed design that meets timing is copied as it is. Extraction dropped
 # the router's patches from the database in this session, so that one is
 # not written.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_floor} {
   file copy -force $::env(RESULTS_DIR)/7_route.odb $::env(RESULTS_DIR)/7_eco.odb
   file copy -force $::env(RESULTS_DIR)/7_route.def $::env(RESULTS_DIR)/7_eco.def
   set report [open $::env(RESULTS_DIR)/7_eco_timing.rpt w]
