@@ -7,7 +7,10 @@
 set die_size {94.176 150.660}
 
 # Global placement
+# Timing-driven only. The routability mode's swelling cost 4.0 about 12% of
+# its wire and saved no overflow.
 set place_routability 0
+set place_clock_gates 1
 
 # Spare cells
 # One cluster in one row, at the threshold of release 1.0's flops: 4.212 um
@@ -30,3 +33,13 @@ set spare_config_clusters 8
 
 # Port buffers
 set keep_port_buffers 1
+
+# Clock tree
+# Sink clusters of up to 64 flops take the clk_core tree from 7 to 9 levels
+# down to 5 to 7, with the port registers inside 55.55 ps of the mean.
+set cts_options {-sink_clustering_size 64}
+
+# Hold
+# The shallower tree leaves lane 0's input registers short of hold on the
+# extracted wires, so the ECO stage repairs every end to the 5 ps margin.
+set eco_hold_target 5
