@@ -59,11 +59,12 @@ signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 # are the command's; an own check or a read-back that fails fails the
 # target too, and the other levels still run. Release 1.0 and the tape-out
 # base are built first, since ECO 1 and ECO 2 start from their routed
-# databases, and ECO 1's sources, which the grade, the compact part and the
-# tape-out base share. The levels then run at most SIGNOFF_PARALLEL at a
-# time, the longest first, each with its own log in build/signoff/logs.
+# databases, and the patched sources, which the grade, the compact part,
+# the tape-out base and release 5.0 share. The levels then run at most
+# SIGNOFF_PARALLEL at a time, the longest first, each with its own log in
+# build/signoff/logs.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := g8800 compact rba eco1 spare eco2
+SIGNOFF_LEVELS := g8800 compact lp rba eco1 spare eco2
 SIGNOFF_LEVEL_THREADS ?= 4
 SIGNOFF_PARALLEL ?= 4
 # SIGNOFF_RUN_FLAGS = --release runs each level's sign-off against the
@@ -72,7 +73,7 @@ SIGNOFF_RUN_FLAGS ?=
 
 signoff: $(RF_VIEWS)
 	$(MAKE) final
-	$(MAKE) eco1-src eco1-synth
+	$(MAKE) eco1-src eco1-synth eco2-src lp-src
 	$(MAKE) spare-final
 	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs
 	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I @level@ sh -c \
