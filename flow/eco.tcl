@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin [expr {$eco_hold_target ne "" ? $eco_hold_target : $hold_margin}] -hold_missed_only
 assign_domains
 detailed_placement
 

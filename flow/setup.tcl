@@ -66,8 +66,9 @@ set cts_options {}
 # The repairs after the clock tree and on global routes keep this much hold
 # slack in hand at every corner.
 set hold_margin 5
-# A level may ask the ECO on the routed design to repair hold below this
-# slack too, judged on the wires as sign-off reads them. Off by default.
+# A level may ask the ECO on the routed design to repair every end below
+# this hold slack to it, judged on the wires as sign-off reads them. Off by
+# default.
 set eco_hold_target {}
 
 # Sizing for power
