@@ -34,12 +34,8 @@ set spare_config_clusters 8
 # Port buffers
 set keep_port_buffers 1
 
-# Clock tree
-# Sink clusters of up to 64 flops take the clk_core tree from 7 to 9 levels
-# down to 5 to 7, with the port registers inside 55.55 ps of the mean.
-set cts_options {-sink_clustering_size 64}
-
 # Hold
-# The shallower tree leaves lane 0's input registers short of hold on the
-# extracted wires, so the ECO stage repairs every end to the 5 ps margin.
-set eco_hold_target 5
+# The ECO stage repairs every end below 8 ps on the extracted wires, which
+# sign-off's extraction reads about 2.5 ps faster at the lane inputs, so
+# that sign-off keeps the 5 ps margin.
+set eco_hold_target 8
