@@ -87,10 +87,11 @@ lp-check-handoff:
 	  $(MAKE) --no-print-directory lp-check-compat || status=1; \
 	  exit $$status
 
-# Pin compatibility with 1.0
+# Pin compatibility with 1.0. Its pin order is made here when no level has
+# made it yet, since the levels run side by side.
 LP_COMPAT_LEF ?= $(BASE_FLOW)/6_final.lef
 LP_COMPAT_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-lp-check-compat:
+lp-check-compat: $(LP_COMPAT_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --base-lef $(LP_COMPAT_LEF) --lef $(LP_HANDOFF)/rba.lef \
 	  --base-pins $(LP_COMPAT_PINS) --pins $(LP_HANDOFF)/rba_pins.txt
