@@ -10,6 +10,7 @@ include tools/checks.mk
 include checks/checks.mk
 include checks/timing.mk
 include flow/flow.mk
+include flow/power_estimate.mk
 include checks/handoff.mk
 include tools/bench.mk
 include eco/eco1.mk

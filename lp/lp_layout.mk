@@ -32,6 +32,14 @@ lp-check-spares-final:
 	$(MAKE) --no-print-directory spare-check-place SPARE_CHECK_DEF=$(LP_FLOW)/6_final.def \
 	  SPARE_CHECK_DIR=$(LP_DIR)/spare_check_final
 
+# Power of the workload by estimate, at placement and after the clock tree
+# on global routes, before the layout is routed in detail
+.PHONY: lp-power-place lp-power-groute lp-power-final
+
+lp-power-place lp-power-groute lp-power-final: lp-power-%: $(LP_DIR)/design.json
+	$(MAKE) --no-print-directory power-estimate POWER_FLOW_DIR=$(LP_FLOW) POWER_STAGE=$* \
+	  POWER_SOURCES=$(LP_SRC) POWER_DIR=$(LP_DIR)/power_$*
+
 # Setup and hold by path class on the routed layout
 .PHONY: lp-timing-classes lp-picture
 
