@@ -5,6 +5,10 @@
 # a little larger, and an outline solved from it could round to the next
 # step. The pins, the region and the RF columns follow from it as in 1.0.
 set die_size {94.176 150.660}
+# The region's east edge of 1.0 and 4.0. Solved from 5.0's smaller
+# configuration logic it would move 0.432 um east, with the RF columns and
+# the power grid's straps, and the grid must stay 1.0's.
+set region_east 77.760
 
 # Global placement
 # Timing-driven only. The routability mode's swelling cost 4.0 about 12% of
