@@ -791,3 +791,172 @@ given only the requirements, the locked limits and the Plan, is listed from
        changed domain and stops otherwise.
      - The spare check's domain fault on the placed and the routed layout
        of ``rba_spare``.
+
+Power recovery
+--------------
+
+The section Power recovery of the Plan sets the budget of release 5.0.
+Findings 58 to 64 come from a budget reading of the plan by a reader with
+no part in it, working from the released run records, the sign-off figures
+of 4.0 and 4.1, the RTL and the sign-off help, hunting faults against the
+budgets and at mode changes; no flow was run. Findings 65 to 73 come from
+a second reader with no part in the section, who read the Plan's own
+section, the RTL and bench patches, the flow scripts and settings and
+4.1's power table, and worked the gate enables through each mode by hand.
+Each fix is in the Plan, the RTL, the bench, the settings or an own check
+as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - Nothing fixed the power run's corner or mode. A level's own
+       configuration could name the slow corner, which scales the logic's
+       9.7 mW by about 0.81 and meets 25.5 mW with no design change.
+     - high
+     - The part's locked limits hold the power run at mode ``func`` and
+       corner TT, the defaults of 4.1's run. The workload stays whole, with
+       4.1's plusargs and bump sources, and the run record compares them.
+     - Sign-off's lock and power checks on ``rba_lp``, and the comparison
+       of the power runs in the run record of release 5.0.
+   * - 59
+     - Gating the offset counters on their present load condition
+       (``clear``, ``drop``, ``advance & count_up[k]``) moves the end of the
+       merge loop onto a clock-gate enable, with a gate's longer setup and
+       an earlier clock, and leaves the loop near 0 ps.
+     - high
+     - A gate's enable takes register outputs only, a superset of the load
+       condition. ``advance`` and ``drop`` stay in the flops' data logic.
+     - Sign-off setup on ``rba_lp`` (at least 30 ps), and ``make
+       lp-eq-gates``, which proves the gated netlist equal to the ungated
+       function.
+   * - 60
+     - The utilization room of 4.0 (about 118 um2 above 52.9%) is spent
+       before sizing starts if the shorter placement and the removed
+       feedback muxes give back area.
+     - high
+     - Each step's area is measured in order and sizing takes only what is
+       left. If wires and gating alone go below 52.9%, the outline stays
+       1.0's and the figure goes into ``signoff/pending``, with no cell
+       added.
+     - The metrics check on the placed and final layouts of ``rba_lp``,
+       and the run record's area by step.
+   * - 61
+     - The locked testbench cannot pass unchanged on a part with ``ID``.
+       Its schema run reads 0x010 as unmapped, and ECO 2's patched bench
+       expects 0x7200_0401.
+     - high
+     - 5.0's bench is the locked bench with ECO 2's patch, the expected
+       ``ID`` at 0x7200_0500 and the added ``presetn`` case. ``test=workload``
+       is unchanged, as ``lp/lp_tb.patch`` shows.
+     - Sign-off's bench, gate simulation and mutants on ``rba_lp``.
+   * - 62
+     - "Hold at least +5 ps, as in 4.0" fails on 4.0 itself, whose sign-off
+       hold is +4.98 ps.
+     - low
+     - Hold is repaired as in 4.0, with 5 ps in hand.
+     - Sign-off hold at FF on ``rba_lp``.
+   * - 63
+     - A tree with the fewest levels that meet the port-register skew can
+       clock port registers up to about 20 ps later at FF, which takes the
+       lane inputs' hold from +5.4 ps to about -15 ps and adds hold
+       buffers on about 570 input bits.
+     - low
+     - The tree's criteria include the lane inputs' hold at FF.
+     - Sign-off hold at FF, and the input ports class of the timing report
+       of ``rba_lp``.
+   * - 64
+     - The plan called the part's lock 1.0's limits with a power goal, but
+       it also lowers the cell ceiling to 45,000, and its comment gave 1.0's
+       cell count as 1.1's.
+     - low
+     - The plan and the comment state the file as it is.
+     - Sign-off's lock check.
+   * - 65
+     - The draft of the Plan's section named the clock-tree, hold and sizing
+       steps, but the level's settings left them off: no gate was moved,
+       the tree had 7 to 9 levels and the ECO stage ran only because hold
+       was negative.
+     - high
+     - ``lp/settings.tcl`` sets ``place_clock_gates`` 1 and
+       ``eco_hold_target`` 8, and the section names them. Clusters of 64
+       sinks and ``power_setup_margin`` were each run and left off, with
+       the runs that measured them.
+     - The flow logs of ``rba_lp`` (gates moved, tree levels, ECO repair),
+       and sign-off power and hold on ``rba_lp``.
+   * - 66
+     - The budget counted the leaf buffers of the gated flops twice, in the
+       gate lines and in the tree line, and the tree line had no source.
+     - medium
+     - Each leaf counts once, in the gate lines. The tree line takes only
+       the trunk's 0.73 mW from 4.1's power table, of which about a third
+       is assumed to go.
+     - The run record's power by unit and clock-gate group on ``rba_lp``
+       against 4.1.
+   * - 67
+     - The wire figures quoted were 1.1's netlist, not 5.0's, which places
+       and routes longer with its gates.
+     - low
+     - The section gives 5.0's own figures (155.9k um placed, 177.5k um
+       routed).
+     - Sign-off's ``wire_length_um`` on ``rba_lp``, and the runs table.
+   * - 68
+     - The first layout with the gates broke the utilization ceiling
+       (54.2%): the counters' enables and zero tests added 43 um2, and
+       830 more hold buffers came with gates placed away from their flops.
+       The section planned only for the floor.
+     - medium
+     - Gates are moved to their registers, which took 76 um2 of cells back,
+       and the section watches both ends of the window.
+     - The metrics check on the final layout of ``rba_lp`` (53.9%), and the
+       run record's area by step.
+   * - 69
+     - Moving every gate lengthens the enables that come from the merge
+       decision (the output stage's) and from the lane inputs (the value
+       queues' port gates).
+     - medium
+     - Kept for every gate, and those classes are timed in the run
+       record.
+     - ``make lp-timing-classes`` (merge to output stage, lane inputs to
+       value queue) and sign-off setup on ``rba_lp``.
+   * - 70
+     - A shallower tree gives the RFs, which hang two stages below the
+       clock port, less lead on their input hold, and larger clusters
+       spread the port registers' arrivals.
+     - medium
+     - The tree's criteria include the RFs' input hold and the hand-off
+       model's bounds, and its latency is reported against 4.0's. Both holds
+       are repaired. The tree of 64-sink clusters missed the lane inputs'
+       hold and the model's bound and was left off.
+     - Sign-off hold at FF, the timing classes of ``rba_lp``, the port
+       skew of sign-off's clock check, and the hand-off read-back of the
+       timing model.
+   * - 71
+     - Nothing checked the 30 ps of setup that sizing must keep, since
+       sign-off's bar is 0 ps.
+     - low
+     - An own check reads the final timing report's setup at SS
+       (``make lp-check-setup``), with failing cases.
+     - ``make lp-check-setup`` and ``make lp-check-setup-case``.
+   * - 72
+     - The ``presetn`` case starts from a valid configuration with
+       ``clk_core`` running. It misses a cut with ``clk_core`` stopped,
+       where the acknowledge cannot fall, and a cut of the first
+       ``COMMIT`` after ``rst_core_n`` alone.
+     - medium
+     - The case is extended with both (see the run record).
+     - ``test=reset`` on ``rba_lp`` and ``make lp-bench-41``.
+   * - 73
+     - The section said 5.0 changes only ``ID``, though its RTL also resets
+       the acknowledge's synchronizer, and it did not say that 5.0's bench
+       changes ``capture_beat`` for the simulator's build.
+     - low
+     - The section names both function changes and the bench change, and
+       the Release notes list the erratum.
+     - The Release notes of rba, release 5.0.

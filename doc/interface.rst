@@ -363,8 +363,8 @@ return the register in the access phase. Addresses are byte addresses.
    * - 0x010
      - ``ID``
      - RO
-     - [31:16] ``PART`` = 0x7200, [15:8] ``MAJOR`` = 4, [7:0] ``MINOR`` = 1,
-       from release 4.1
+     - [31:16] ``PART`` = 0x7200, [15:8] ``MAJOR``, [7:0] ``MINOR``, from
+       release 4.1 (see below)
    * - 0x040 + 4*i
      - ``LANE_CFG[i]``
      - RO
@@ -380,11 +380,19 @@ return the register in the access phase. Addresses are byte addresses.
 Unused bits read 0. No register but ``ID`` has a field in bits 30 to 24,
 so those bits read 0 in every other register, and in all registers of
 releases before 4.1. The reset value of every register is 0, except ``ID``, whose
-value is fixed instead: every read of it returns 0x7200_0401 once
+value is fixed instead: every read of it returns the release's value once
 ``presetn`` has ended. No read returns an unknown bit once ``presetn`` has
 ended.
 
-``ID`` is present from release 4.1 and gives the part and its revision.
+``ID`` is present from release 4.1 and gives the part and its revision:
+
+=======  ===============  =========  =========
+Release  ``ID``           ``MAJOR``  ``MINOR``
+=======  ===============  =========  =========
+4.1      0x7200_0401      4          1
+5.0      0x7200_0500      5          0
+=======  ===============  =========  =========
+
 Releases before 4.1 answer 0x010 as an unmapped address, so a part that
 does is one released before 4.1, and ``ID`` cannot tell those releases
 apart.
@@ -568,6 +576,17 @@ exactly as after writing ``ENABLE`` = 0, keeping its configuration:
 ``CFG_VALID`` reads 1 and enabling the core runs the old configuration. A
 ``COMMIT`` transfer in flight is abandoned; the core then holds either the
 old or the new settings.
+
+The core answers an abandoned transfer on ``clk_core``. If ``clk_core`` is
+stopped after the core has loaded the new settings and before its answer
+has returned, the first access after ``presetn`` reads ``CFG_VALID`` 1, and
+later accesses read ``BUSY`` 1 and ``CFG_VALID`` 0 (so ``LANE_CFG`` reads 0)
+until the answer has fallen, three ``clk_core`` cycles after ``clk_core``
+runs again, and crossed into ``pclk`` in two more ``pclk`` cycles.
+``CFG_VALID`` then reads 1 again, with the new settings. Releases 1.0 to 4.1 read ``BUSY`` 1 and
+``CFG_VALID`` 0 from the first access in that case, and also after a
+``presetn`` of one or two ``pclk`` cycles with ``clk_core`` running, which
+5.0 corrects (Release notes of rba, Errata).
 
 Switched lanes
 --------------

@@ -23,7 +23,8 @@ release 1.1's function at 900 MHz in the chip's narrower slot, as described
 under Compact part. The tape-out base ``rba_spare`` (release 4.0) lays out
 release 1.1's function again with spare cells, and ECO 2 (``rba_eco2``,
 release 4.1) adds an ``ID`` register to it by metal only, as described under
-Tape-out base and ECO 2.
+Tape-out base and ECO 2. Release 5.0 (``rba_lp``) is 4.1's function laid out
+again for less power, as described under Power recovery.
 
 What is seen at the ports and registers is specified in the Interface of rba,
 and this plan does not repeat it. Here we explain how the block is built,
@@ -922,7 +923,8 @@ Spare flops (Tape-out base and ECO 2) are on no chain. They are plain
 scan flops, and with D tied low and the output open they hold nothing that a
 scan test could observe. A spare on a chain would also make each ECO that
 uses it cut and rejoin the chain by metal. The spare flop that ECO 2 uses for
-``ID`` therefore stays off the chains in release 4.1.
+``ID`` therefore stays off the chains in release 4.1. In release 5.0
+``read_id`` is an RTL register, swapped and stitched like every other flop.
 
 The kit's RF simulation models do not match their own LEF and Liberty pins
 and OR new data into old. The project has its own models of both RFs, written
@@ -1737,6 +1739,243 @@ equivalence of each final netlist with its RTL, and every read-back of
 1.0's hand-off views. The pin-compatibility read-back holds every signal
 pin and the pin order to 1.0's.
 
+Power recovery
+--------------
+
+Release 5.0, level ``rba_lp``, is the next full-layer revision of the
+DDR5-7200 part. It keeps release 4.1's function at 900 MHz on 1.0's
+outline, signal pins, grid, bump offset of (15, 0) um and constraints, with
+4.0's 56 spare clusters placed by the same rules, since 5.0 is itself a
+tape-out base for later metal-only fixes. The floorplan solves the region's
+east edge from the configuration logic's area, and 5.0's smaller
+configuration logic would move it, the RF columns and the grid's straps
+0.432 um east, so the edge is held at 1.0's 77.760 um (``region_east``).
+Its function differs from 4.1's in two places: ``ID`` reads 0x7200_0500
+(``MAJOR`` 5, ``MINOR`` 0), and ``presetn`` now resets the acknowledge's
+synchronizer of the configuration transfer (see the last section). It
+must draw at most 25.5 mW on ``test=workload``, 1.0 mW less than 4.1's
+26.52 mW. Sign-off reads ``signoff/rba_lp.toml``, which includes the part's
+own locked limits, ``signoff/rba_lp.limits.toml``. That file holds 1.0's
+limits with a cell ceiling of 45,000 (about twice 5.0's 22,300 synthesized
+cells), the power goal, and the power run's mode and corner (``func`` at
+TT, the defaults that 4.1 was measured with). Nothing else is relaxed, and
+releases 1.0 to 4.1 keep their layouts byte for byte.
+
+The saving has to come from the design, not from the measurement. The
+power run's workload (``test=workload``, the whole run with no window), its
+plusargs, the period, the RF figures and the bump sources stay 4.1's, and
+the run record compares them with 4.1's report.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+4.1's sign-off power table (``power/instances.tsv`` of ``rba_eco2``, whose
+layout is 4.0's) summed by ``scripts/power_table.py`` gives:
+
+===============  ========  ================================================
+Class            mW        Largest parts
+===============  ========  ================================================
+clock            2.33      tree buffers 2.29, of which ``clk_core``'s
+                           leaves 1.53 and trunk 0.73
+sequential       4.43      output stage 1.20, value queue 1.28, level
+                           queue 0.53, offset counters 0.98 (C[1] to C[4]
+                           at 0.25 each), shadow settings 0.16
+combinational    2.92      port buffers 0.50, repair buffers 0.44, hold
+                           buffers 0.28
+macro            16.84     the RFs' fixed 16.80 and 0.04 of pin switching
+total            26.52
+===============  ========  ================================================
+
+The logic draws 9.68 mW. By clock-gate group, 1,956 ``clk_core`` flops are
+clocked every cycle and draw 2.23 mW, among them the 672 flops of the
+counters C[2] to C[4] (0.73 mW), which hold 0 for the whole workload
+because it runs flat lists (``cfg_rmax`` = 0), and the 161 flops of the
+core's shadow settings (0.16 mW), which load once per ``COMMIT``.
+
+Budget
+~~~~~~
+
+The 1.02 mW to find is about 10.5% of the logic's power. Each source is
+placed against what it can reach. A leaf buffer of the tree counts once:
+the gate lines take the leaves of the gated flops (672 and 161 of about
+4,785 ``clk_core`` sinks, about 17% of the leaves' 1.53 mW), and the tree
+line takes only what a shallower tree saves on the ungated branches.
+
+===========================================  ==============  =============
+Source                                       4.1             Reachable
+===========================================  ==============  =============
+placed wire (routability swelling)           195.7k um       about 0.25 mW
+gates on C[2] to C[4], with their leaves     0.73 mW flops   about 0.95 mW
+gate on the shadow settings, with leaves     0.16 mW flops   about 0.2 mW
+tree: gates at registers, fewer levels       0.73 mW trunk   about 0.2 mW
+sizing after timing repair                   \-              what is left
+total                                                        about 1.6 mW
+===========================================  ==============  =============
+
+The wire line scales the combinational and clock switching (about 3.4 mW)
+by the cut in routed wire, about 8%. A shut gate leaves its flops their
+leakage and a trace of internal power. The tree line assumes about a
+third of the trunk's 0.73 mW goes with two fewer levels and the shorter
+gated nets. That leaves about 0.6 mW over the target, which the estimates
+need, since the steps interact: a gate adds area and hold buffers, and a
+shallower tree can cost hold at the lane inputs.
+
+Wires
+~~~~~
+
+On 1.0's outline, release 1.1's netlist placed with 12% more wire than
+1.0's (172.5k um against 154.6k um of placed HPWL). The spares account for
+under 1%. The cause is the placer's routability mode. Its route estimate
+is always far over target on rba, so it swells cells, and at its second
+look it either takes the swelling back or keeps it. Which one it does
+turns on small changes to the netlist or the seed, and the swelling saves
+no overflow: the global route after placement overflows the same 16 or 17
+gcell edges either way. 5.0 places with timing-driven placement alone
+(``place_routability`` 0 in ``lp/settings.tcl``). 1.1's own netlist then
+places to 154.1k um and routes to 175.2k um against 4.0's 195.7k um, and
+5.0's netlist, with its gates, places to 155.9k um and routes to 177.5k um,
+9% under 4.0.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate's enable is built from register outputs only and is a superset of
+its registers' load condition. ``advance`` and ``drop`` come from the same
+cycle's merge decision, the worst path of 4.1 at +93.8 ps, and stay in the
+flops' data logic. The enable of counter C[k] is:
+
+.. code-block:: text
+
+   rst | count_up[k] | ((clear | head_end) & (C[k] != 0))
+
+``count_up[k]`` is formed from the registered head entry and the shadow
+settings. A drop comes only with the registered ``head_end``, and a drop or
+a ``clear`` changes only a counter that is not 0. The test for 0 matters in
+the workload, where every head entry ends its record and ``flush`` holds
+``clear`` high through configuration, so the gates stay shut except in
+reset. ``rst`` carries the lane's synchronous reset and, in lanes 3 to 6,
+``iso_core``. C[1] counts every entry in flat mode and stays on the free
+clock. The shadow settings (``cfg_rmax``, ``cfg_dmax``, ``cfg_thr``) take
+one gate with the enable ``crst | load``. Their valid flag, active mask and
+isolation error stay on the free clock, because ``iso_core`` also changes
+them. Every gate takes ``scan_en`` on its test pin.
+
+With its gate open a counter must still hold when it does not advance, so
+the counters keep their feedback mux, and their enables add area. Only the
+shadow settings lose theirs. No gated register may miss a load. The
+synthesized netlist is proved equal to the ungated function (4.1's RTL with
+5.0's function changes alone), in a copy where the gated counter flops take
+4.1's register names (``make lp-eq-gates``), and an assertion in the RTL
+fails whenever a gated register's next value under the ungated rule differs
+from its value while its gate is shut.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the fewest buffer levels that meet four limits:
+the port-register skew of 5% of the period (55.55 ps) from the mean
+arrival, the lane inputs' hold at FF, the RFs' input hold at FF, and a
+hand-off timing model that stays within the read-back's bounds. Its
+latency is reported against 4.0's, since the chip's clock plan takes it
+from the model. The lane inputs' budgets count from the mean clock
+arrival, so a port register clocked later than the mean loses hold by as
+much (Design review, row 63). Each RF hangs two stages below the clock
+port (``rf_clock_stage``), so that it is clocked ahead of its flops, and a
+shallower tree leaves it less lead. Both holds are repaired, and the
+repair's buffers count against the area.
+
+Each clock gate is moved to the middle of the registers it clocks before
+legalization (``place_clock_gates`` 1). Left where its enable logic pulls
+it, a gate sat 15 um from its flops on average. The tree buffered the long
+gated net and deepened every other branch to match (7 to 9 levels), and
+the uneven arrivals cost 2,837 hold buffers. The move applies to every
+gate, the output stage's and the value queues' port gates too, whose
+enables come from the merge decision and from the lane inputs, so those
+paths gain the gate's move in wire. With the gates moved, the builder's
+own clusters give ``clk_core`` 263 buffers in 6 to 7 levels, at 300 to
+315 ps (4.0: 299 buffers, 5 to 7 levels, 292 to 308 ps).
+
+A shallower tree, from sink clusters of up to 64 flops, had 215 buffers in
+5 to 7 levels and drew 0.16 mW less. It missed two of the limits: lane 0's
+input registers fell to -5.7 ps of hold at FF on the extracted wires, and
+the hand-off model timed ``apb_paddr[4]``'s hold 31 ps more pessimistically
+than the flat layout, over the read-back's 25 ps, because its ``pclk``
+registers were spread further in arrival. 5.0 keeps the builder's
+clusters (``cts_options`` stays empty).
+
+Hold and setup
+~~~~~~~~~~~~~~
+
+Hold at FF is repaired with 5 ps in hand, as in 4.0. The ECO stage on the
+routed design repairs every end below 8 ps (``eco_hold_target`` 8), judged
+on the extracted wires read ahead of the constraints as sign-off reads
+them, since the port budgets follow the mean clock arrival. Read the other
+way, the wires had shown lane 0's input registers 11 ps better than
+sign-off does. The flow's extraction still reads the lane inputs about
+2.5 ps slower than sign-off's (+5.0 against +2.5 ps on a layout repaired to
+5 ps), so the target is 3 ps over the margin. Setup at SS must keep at least 30 ps, which sign-off's own bar of
+0 ps does not hold, so an own check reads it from the final timing report
+(``make lp-check-setup``). 4.1 has +93.8 ps on the merge loop. The shorter
+wires give 5.0 more, while the moved gates and the deeper hold chains take
+some back.
+
+Sizing
+~~~~~~
+
+After timing repair, gates with setup slack may be downsized
+(``power_setup_margin``), keeping at least 30 ps of sign-off setup slack at
+SS and the hold, slew and capacitance limits. Sizing takes only the area
+left above 52.9% utilization, and SLVT stays at most 25% of cells. On the first
+layout of 5.0's netlist, sizing with a margin of 30 ps on global routes resized 1,969
+cells, 1,352 of them to another threshold, and gave 0.02 mW for 55 ps of
+setup (run record), so 5.0 leaves it off.
+
+Area by step
+~~~~~~~~~~~~
+
+The metrics check keeps 1.0's window of 52.9% to 54% routed. On the
+13,150 um2 core a point of utilization is 131.5 um2, and 4.0's 53.8% leaves
+about 120 um2 above the floor and 26 um2 below the ceiling. The shorter
+placement gives back repair buffers. The gates add their enables, with
+21 zero tests of 32 bits, and the gate cells, and moved away from their
+flops they added hold buffers, so both ends of the window are watched. The
+area of each step is measured in order, in the run record. If wires and
+gating alone go below 52.9%, the outline stays 1.0's, since the slot and
+pins are the chip's, and the figure goes into ``signoff/pending``. No cell
+is added to raise it.
+
+A ``presetn`` that cuts a ``COMMIT``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=regs`` has no case in which ``presetn`` abandons a ``COMMIT``
+transfer. The Interface lets the core keep either the old or the new
+settings, never a mix. 5.0's bench cuts a transfer with ``presetn`` alone
+at every pclk cycle from the ``COMMIT`` to after ``BUSY`` falls, for 1, 2
+and 5 cycles each, inside ``test=reset`` (the bench has twelve runs at
+most), and then checks the first access after ``presetn``, ``CFG_VALID``
+and ``LANE_CFG``, traffic against the models of the old and the new
+settings, and a new ``COMMIT``. On 4.1's RTL it fails: after a presetn of
+one or two cycles within the acknowledge's return, the first ``STATUS``
+reads ``BUSY`` 1 and ``CFG_VALID`` 0, because presetn cleared the request
+but not the acknowledge's synchronizer, which showed the abandoned transfer
+as one in flight. That is an erratum of releases 1.0 to 4.1 (Release notes
+of rba). In 5.0 ``presetn`` resets that synchronizer. The core's
+acknowledge falls about 3 ``clk_core`` cycles after the request, well
+inside the shortest ``presetn``.
+
+Sign-off of release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/rba_lp.toml`` includes the locked limits with the shared and
+DDR5-7200 settings, as 4.0's does, and allows bits 24, 26 and 27 of
+``apb_prdata`` to be constant. The level gets every own check of 4.1 on its
+final netlist and layout (scan shift, reset from X, isolation with
+``clk_core`` running and stopped, the APB read from X with ``ID``, the
+metrics and the rail check), the spare check at placement and on the final
+layout, the equivalence of its final netlist with its RTL, and every
+read-back of 1.0's hand-off views, with every signal pin and the pin order
+equal to 1.0's.
+
 Limits and checks
 -----------------
 
@@ -1771,7 +2010,7 @@ outline:
      - 14,189
 
 The project's own scripts measure utilization (52.9% to 54% once routed for
-releases 1.0, 1.1, 4.0 and 4.1, with the grade's and the part's windows in their
+releases 1.0, 1.1, 4.0, 4.1 and 5.0, with the grade's and the part's windows in their
 sections), aspect ratio, pin order, the SLVT share (at most 25% of cells),
 port-register skew, the rail of each region cell and clamp, the four-state
 isolation simulation and the scan shift, and read back every hand-off

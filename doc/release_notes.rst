@@ -4,9 +4,102 @@ Release notes of rba
 Every release of ``rba`` is a level with a sign-off configuration of its
 own in ``signoff/``, and it keeps the layouts of the earlier releases byte
 for byte. Releases 1.0 and 1.1 are the DDR5-7200 part, release 2.0 is speed
-grade 8800, release 3.0 the compact part, and releases 4.0 and 4.1 the
-DDR5-7200 part's tape-out base and its first metal-only ECO. The newest release comes
-first.
+grade 8800, release 3.0 the compact part, releases 4.0 and 4.1 the
+DDR5-7200 part's tape-out base and its first metal-only ECO, and release 5.0
+its revision for less power. The newest release comes first.
+
+Release 5.0
+-----------
+
+Release 5.0 (``rba_lp``) is the DDR5-7200 part's next full-layer revision,
+with less power at 4.1's function, speed, outline and pins. It is release
+4.1's function with ``ID`` reading 0x7200_0500 (``MAJOR`` 5, ``MINOR`` 0)
+and ``presetn`` resetting the acknowledge's synchronizer of the
+configuration transfer (Errata below), laid out on 1.0's outline, signal
+pins, grid, bump offset of (15, 0) um and constraints with 4.0's 56 spare
+clusters, so that 5.0 is itself a tape-out base. Its sign-off configuration
+``signoff/rba_lp.toml`` includes the part's locked limits,
+``signoff/rba_lp.limits.toml``: 1.0's limits with a cell ceiling of 45,000,
+the power run held at mode ``func`` and corner TT, and a goal of
+``power_mw`` at most 25.5. Releases 1.0 to 4.1 keep their layouts byte for
+byte.
+
+.. image:: layout_lp.png
+   :alt: routed layout of release 5.0, north up: the PD_COL region in the north half, register files facing west, spare clusters among the logic
+
+The power comes from three changes, each measured in order
+(``runs/16_power_recovery.rst``):
+
+- The placement runs timing-driven without the routability mode, whose
+  swelling had cost 4.0 about 10% of its wire (routed 195.7k um, 5.0
+  181.0k um).
+- Clock gates shut the offset counters C[2] to C[4] (672 flops, which hold
+  0 in the workload) and the core's shadow settings (161 flops, loaded once
+  per ``COMMIT``). Their enables take register outputs only, a superset of
+  each load, and keep the domain's reset and ``iso_core``; every gate takes
+  ``scan_en`` on its test pin. The gated netlist is proved equal to the
+  ungated function (``make lp-eq-gates``), and RTL assertions fail whenever
+  a gated register would change with its gate shut.
+- Every clock gate is placed at the middle of its registers, which took
+  830 hold buffers and 76 um2 of cells off the first gated layout and let
+  the clock tree's branches match with fewer buffers.
+
+=====================================  ==========================  ==========================
+Figure                                 4.1 ``rba_eco2``            5.0 ``rba_lp``
+=====================================  ==========================  ==========================
+power on ``test=workload``             26.52 mW                    25.193 mW
+setup, hold (sign-off)                 +93.8 ps, +5.0 ps           +74.5 ps, +7.4 ps
+utilization                            53.8%                       53.6%
+SLVT                                   1.6%                        2.7%
+cells synthesized, placed              21,979, 28,503              22,284, 28,294
+drop ``VDD``, ``VDD_COL``, ``VSS``     1.05%, 1.45%, 1.78%         1.29%, 1.43%, 1.73%
+wire length                            195,948 um                  177,526 um
+port-register skew (sign-off, SS)      20.4 ps                     14.3 ps
+=====================================  ==========================  ==========================
+
+======================================  ==================================================
+``make`` target                         What it does
+======================================  ==================================================
+``lp-src``, ``lp-synth``                the patched copy (``lp/lp_id.patch``,
+                                        ``lp/lp_gates.patch``, ``lp/lp_tb.patch`` on
+                                        ECO 2's copy) and its synthesis
+``lp-eq-gates``                         the gated netlist against the ungated function
+``lp-bench-41``                         the added ``presetn`` case on 4.1's RTL, which
+                                        must fail at the erratum and nowhere else
+``lp-final``                            the flow from floorplan to GDS in ``build/lp``
+``lp-check-spares-place``,              the spare check on the placed and final layouts
+``lp-check-spares-final``
+``lp-power-place``,                     the power estimate before detailed routing
+``lp-power-groute``
+``signoff-lp``                          its sign-off, own checks, equivalence, spare
+                                        check, hand-off views and read-back
+======================================  ==================================================
+
+Errata of releases 1.0 to 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``presetn`` alone of one or two ``pclk`` cycles that cuts a ``COMMIT``
+transfer after the core has answered it leaves the first ``STATUS`` read
+after ``presetn`` at ``BUSY`` 1 and ``CFG_VALID`` 0, where the Interface
+gives ``CFG_VALID`` 1, and ``LANE_CFG`` reads 0 while it lasts. Schema,
+``COMMIT`` and ``ENABLE`` writes in those first accesses get
+``apb_pslverr``. ``presetn`` cleared the request but not the acknowledge's
+synchronizer, which showed the abandoned transfer as one in flight. 5.0's
+bench finds it at 6 of 66 cuts on 4.1's RTL (``make lp-bench-41``), and
+5.0 resets that synchronizer with ``presetn``. The core's settings were
+never mixed: after every cut it ran exactly the old or exactly the new
+ones. The fault needs new base layers, so it is not fixed by ECO.
+
+With ``clk_core`` stopped, 5.0 still shows an abandoned transfer as one in
+flight until ``clk_core`` runs again, as the Interface now states.
+
+CI runs 5.0's function sign-off, the proof that no gated register misses a
+load, the added case on 4.1's RTL, and its placement with equivalence,
+spare check and early sign-off. The level passes sign-off on commit
+``0b5a4d8`` (``runs/16_power_recovery.rst``). Its release runs,
+``signoff run --release`` on all seven levels within one clean-checkout
+``make signoff``, are still to be made, so 4.1 stays the newest released
+level.
 
 Releases 4.0 and 4.1
 --------------------

@@ -7,7 +7,8 @@ column says otherwise. The record check compares the runs of 1.0 with the
 rows named ``rba`` in ``signoff.csv``, those of ECO 1 with the rows
 named ``rba_eco1``, those of speed grade 8800 and the compact part with
 ``rba8800`` and ``rba7200c``, and those of the tape-out base and ECO 2 with
-``rba_spare`` and ``rba_eco2``. Cell area is the standard cells' area without the
+``rba_spare`` and ``rba_eco2``, and those of release 5.0 with ``rba_lp``.
+Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
 cause and what followed.
@@ -305,6 +306,106 @@ cause and what followed.
      - 4,247
      - 53.8%
      - 15_release_4
+   * - 5.0 step 1: 1.1's netlist with spares, placed without routability
+       swelling
+     - ``0adb88f``
+     - final, scratch folder; figures from the flow's final report
+     - +91.5
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 4,167
+     - 53.2%
+     - 16_power_recovery
+   * - 5.0 step 2: 5.0's netlist with the first counter enable
+     - uncommitted
+     - sign-off power and slack, 25.370 mW
+     - +180.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 16_power_recovery
+   * - 5.0 step 3: the final counter enable
+     - ``e8aa0a0``
+     - sign-off power and slack, 25.316 mW; utilization over 54%
+     - +109.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 4,294
+     - 54.2%
+     - 16_power_recovery
+   * - 5.0 step 3s: step 3 with sizing for power, 30 ps margin
+     - ``a3cf20d``
+     - sign-off power and slack, 25.295 mW; left off
+     - +54.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,291
+     - 54.2%
+     - 16_power_recovery
+   * - 5.0 step 3t: step 3 with sink clusters of 64
+     - ``a3cf20d``
+     - sign-off power and slack, 25.117 mW; utilization over 54%
+     - +120.1
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 4,299
+     - 54.2%
+     - 16_power_recovery
+   * - 5.0 step 4: clock gates at their registers
+     - ``199082d``
+     - sign-off power and slack, 25.146 mW
+     - +118.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 4,218
+     - 53.6%
+     - 16_power_recovery
+   * - 5.0 step 5: step 4 with sink clusters of 64
+     - ``199082d``
+     - sign-off power and slack, 24.987 mW; hold missed at lane 0's inputs
+     - +174.6
+     - 0
+     - -7.3
+     - 0
+     - 0
+     - 4,168
+     - 53.2%
+     - 16_power_recovery
+   * - 5.0 step 5e: step 5 with the ECO's hold target of 5 ps
+     - ``8ddc799``
+     - SIGNOFF PASS, 24.996 mW; the hand-off model's read-back failed
+     - +174.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,175
+     - 53.3%
+     - 16_power_recovery
+   * - Release 5.0 layout: step 4 with the ECO's hold target of 8 ps
+     - ``0b5a4d8``
+     - SIGNOFF PASS, recorded as ``rba_lp``, 25.193 mW
+     - +74.5
+     - 0
+     - +7.4
+     - 0
+     - 0 judged
+     - 4,220
+     - 53.6%
+     - 16_power_recovery
 
 Records:
 
@@ -325,6 +426,7 @@ Records:
    13_release_3_0
    14_tapeout_base
    15_release_4
+   16_power_recovery
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact

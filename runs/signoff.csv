@@ -84,6 +84,23 @@ rba_eco2,setup_slack_ns,0.093774
 rba_eco2,synth_cells,21979
 rba_eco2,timed_endpoints,49283
 rba_eco2,wire_length_um,195948
+rba_lp,bench_latency_cycles,6
+rba_lp,bench_workload_cycles,3998
+rba_lp,bench_workload_records,1999
+rba_lp,cell_area_um2,4260.82
+rba_lp,core_area_um2,13149.5
+rba_lp,cycles_per_record,2
+rba_lp,die_area_um2,14188.6
+rba_lp,excepted_endpoints,20646
+rba_lp,exceptions,14
+rba_lp,hold_slack_ns,0.007386
+rba_lp,max_delays_ns,11.111
+rba_lp,period_ns,1.111
+rba_lp,power_mw,25.1929
+rba_lp,setup_slack_ns,0.074456
+rba_lp,synth_cells,22284
+rba_lp,timed_endpoints,49375
+rba_lp,wire_length_um,177526
 rba_spare,bench_latency_cycles,6
 rba_spare,bench_workload_cycles,3998
 rba_spare,bench_workload_records,1999
