@@ -408,8 +408,20 @@ The model merges registers of different clock arrival into one arc, and
 the ``pclk`` registers that ``apb_paddr[4]`` reaches are spread further on
 this layout than on step 6's (18.1 ps). This read-back is open on 5.0.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``7b25d35`` with an empty ``HOME``, alone on
+the machine, gave 28 passed, 0 failed in 12 min 35 s. 5.0's group took
+10 min 8 s beside the others: its function sign-off 236 s, synthesis with the gate
+proof 44 s, the added case on 4.1's RTL 38 s, placement with its
+equivalence 39 s, the spare check 4 s and the early sign-off 247 s.
+
 Not done or not judged
 ----------------------
+
+- The release runs of 5.0 (``signoff run --release`` on all seven levels
+  and a clean-checkout ``make signoff``) were not made.
 
 - The steps were judged on the final layout by sign-off's power check and
   not before routing. The project's own estimate before routing
