@@ -226,6 +226,32 @@ counter enable without ``head_end`` (``test=nesting``), without ``clear``
 (``test=regs``), and the shadow enable without ``crst`` (``test=reset``,
 where the bench's own checks passed).
 
+The ``presetn`` case
+~~~~~~~~~~~~~~~~~~~~
+
+5.0's bench cuts a ``COMMIT`` with ``presetn`` alone inside ``test=reset``:
+66 cuts at 22 ``pclk`` offsets and widths of 1, 2 and 5 cycles with
+``clk_core`` running, 18 with ``clk_core`` stopped across the cut, and 5
+cuts of the first ``COMMIT`` after ``rst_core_n`` alone. After each cut it
+checks the first access after ``presetn``, ``CFG_VALID`` and ``LANE_CFG``,
+traffic against the models of the old and the new settings, and a new
+``COMMIT``. All twelve runs pass on 5.0's RTL in both simulators; ``test=reset``
+takes about 4.5 s in Verilator. On 4.1's RTL (``make lp-bench-41``) the case
+fails at 6 of the 66 running-clock cuts and nowhere else:
+
+.. code-block:: text
+
+   lp-bench-41: the added case fails on 4.1's RTL at 6 first STATUS reads and nowhere else
+       cut 11 pclk after COMMIT, presetn low for 2 pclk
+       cut 12 pclk after COMMIT, presetn low for 1 pclk
+       ...
+   read of 004 gave 007f0005 pslverr 0, expected 007f0003 pslverr 0 under mask 007f0f1a
+
+That is the erratum of 1.0 to 4.1 in the Release notes. Three RTL mutants
+(a mix of old and new shadows, ``CFG_VALID``'s synchronizer reset by
+``presetn``, the transfer registers reset by ``presetn``) and two more for
+the stopped-clock and ``rst_core_n`` cuts were each caught by the case.
+
 Gates at their registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
