@@ -6,6 +6,10 @@ OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 SIMULATOR ?= poppy
 
+# Router settings for the timing models, which flow/views.tcl sources
+VIEW_HOOK := $(abspath tools/views_hook.tcl)
+export VIEW_HOOK
+
 THREADS ?= 4
 LANES ?= 7
 SYN_DIR := $(BUILD)/syn
