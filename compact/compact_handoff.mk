@@ -24,7 +24,7 @@ endef
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(COMPACT_FLOW)))
 
 # Timing models, one session a corner
-$(COMPACT_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(COMPACT_SETTINGS) $(COMPACT_SDCS) FORCE
+$(COMPACT_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) $(COMPACT_SETTINGS) $(COMPACT_SDCS) FORCE
 	$(call compact_stamp,$(COMPACT_FLOW)/6_final.odb $(COMPACT_FLOW)/6_final.spef)
 
 .PRECIOUS: $(COMPACT_FLOW)/rba_%.md5

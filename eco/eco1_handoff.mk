@@ -18,7 +18,7 @@ endef
 # Timing models, one session a corner
 ECO1_LIBS := $(VIEW_CORNERS:%=$(ECO1_FLOW)/rba_%.lib)
 
-$(ECO1_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl \
+$(ECO1_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) \
   constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
 	$(call eco1_stamp,$(ECO1_FLOW)/6_final.odb $(ECO1_FLOW)/6_final.spef)
 

@@ -19,7 +19,7 @@ endef
 # Timing models, one session a corner
 ECO2_LIBS := $(VIEW_CORNERS:%=$(ECO2_FLOW)/rba_%.lib)
 
-$(ECO2_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl \
+$(ECO2_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) \
   constraints/rba_func.sdc constraints/rba_clocks.sdc constraints/rba_ports.sdc FORCE
 	$(call eco2_stamp,$(ECO2_FLOW)/6_final.odb $(ECO2_FLOW)/6_final.spef)
 

@@ -63,7 +63,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 VIEW_CORNERS := SS FF
 LIB_VIEWS := $(VIEW_CORNERS:%=$(FLOW_DIR)/rba_%.lib)
 
-$(FLOW_DIR)/rba_%.md5: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl flow/setup.tcl \
+$(FLOW_DIR)/rba_%.md5: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/views.tcl flow/setup.tcl $(VIEW_HOOK) \
   $(SDC_DIR)/rba_func.sdc $(SDC_COMMON) $(FLOW_SETTINGS) FORCE
 	$(write_stamp)
 

@@ -29,4 +29,9 @@ unset_case_analysis [get_ports scan_mode]
 
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The router's own settings for the models, where a level asks for them
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
+
 write_timing_model -library_name rba_$corner $::env(RESULTS_DIR)/rba_$corner.lib

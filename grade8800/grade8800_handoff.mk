@@ -24,7 +24,7 @@ endef
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(G8800_FLOW)))
 
 # Timing models, one session a corner
-$(G8800_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(G8800_SETTINGS) $(G8800_SDCS) FORCE
+$(G8800_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) $(G8800_SETTINGS) $(G8800_SDCS) FORCE
 	$(call g8800_stamp,$(G8800_FLOW)/6_final.odb $(G8800_FLOW)/6_final.spef)
 
 .PRECIOUS: $(G8800_FLOW)/rba_%.md5

@@ -24,7 +24,7 @@ endef
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(LP_FLOW)))
 
 # Timing models, one session a corner
-$(LP_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(LP_SETTINGS) $(LP_SDCS) FORCE
+$(LP_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) $(LP_SETTINGS) $(LP_SDCS) FORCE
 	$(call lp_stamp,$(LP_FLOW)/6_final.odb $(LP_FLOW)/6_final.spef)
 
 .PRECIOUS: $(LP_FLOW)/rba_%.md5

@@ -43,3 +43,12 @@ set keep_port_buffers 1
 # sign-off's extraction reads about 2.5 ps faster at the lane inputs, so
 # that sign-off keeps the 5 ps margin.
 set eco_hold_target 8
+
+# Timing models
+# The inputs of a gate that carry one signal are timed one by one, as
+# sign-off times them. Timed as switching together, the complex gates of the
+# APB decode with one net on two inputs (an OA331 on apb_paddr[4]'s path
+# reads 30.6 ps against sign-off's 51.4 ps) made the SS model time that
+# port's hold 26.3 ps more pessimistically than flat timing, over the
+# read-back's 25 ps. Taken one by one, every port reads back within 5.3 ps.
+set view_single_inputs 1

@@ -24,7 +24,7 @@ endef
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(SPARE_FLOW)))
 
 # Timing models, one session a corner
-$(SPARE_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(SPARE_SETTINGS) $(SPARE_SDCS) FORCE
+$(SPARE_FLOW)/rba_%.md5: flow/views.tcl flow/setup.tcl $(VIEW_HOOK) $(SPARE_SETTINGS) $(SPARE_SDCS) FORCE
 	$(call spare_stamp,$(SPARE_FLOW)/6_final.odb $(SPARE_FLOW)/6_final.spef)
 
 .PRECIOUS: $(SPARE_FLOW)/rba_%.md5
