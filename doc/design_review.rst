@@ -933,7 +933,9 @@ as stated.
      - The tree's criteria include the RFs' input hold and the hand-off
        model's bounds, and its latency is reported against 4.0's. Both holds
        are repaired. The tree of 64-sink clusters missed the lane inputs'
-       hold and the model's bound and was left off.
+       hold and the model's bound and was left off; that model was written
+       with the router's timing of joined gate inputs, which 5.0's models
+       no longer use (Plan, Hand-off timing models).
      - Sign-off hold at FF, the timing classes of ``rba_lp``, the port
        skew of sign-off's clock check, and the hand-off read-back of the
        timing model.

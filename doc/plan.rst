@@ -1899,9 +1899,11 @@ A shallower tree, from sink clusters of up to 64 flops, had 215 buffers in
 5 to 7 levels and drew 0.16 mW less. It missed two of the limits: lane 0's
 input registers fell to -5.7 ps of hold at FF on the extracted wires, and
 the hand-off model timed ``apb_paddr[4]``'s hold 31 ps more pessimistically
-than the flat layout, over the read-back's 25 ps, because its ``pclk``
-registers were spread further in arrival. 5.0 keeps the builder's
-clusters (``cts_options`` stays empty).
+than the flat layout, over the read-back's 25 ps. That model was written
+with the inputs of a gate that carry one signal timed as switching
+together, which 5.0's models no longer do (Hand-off timing models, below),
+and the tree was not tried again. 5.0 keeps the builder's clusters
+(``cts_options`` stays empty).
 
 Hold and setup
 ~~~~~~~~~~~~~~
@@ -1962,6 +1964,22 @@ as one in flight. That is an erratum of releases 1.0 to 4.1 (Release notes
 of rba). In 5.0 ``presetn`` resets that synchronizer. The core's
 acknowledge falls about 3 ``clk_core`` cycles after the request, well
 inside the shortest ``presetn``.
+
+Hand-off timing models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written from the final layout one corner a session, as for
+1.0, and are held to flat timing by the read-back: at most 2 ps more
+optimistic and 25 ps more pessimistic at every port. Several gates of the
+APB decode have one net on two inputs (an OA331 with A1 and B1 joined).
+The router times such inputs as switching together, which makes the gate
+faster on the early side, and sign-off's timer takes each input alone; on
+5.0's decode that put the SS model's hold of ``apb_paddr[4]`` 26.3 ps
+below flat timing. 5.0's settings have the models written with those
+inputs timed one by one (``view_single_inputs`` 1), as sign-off times the
+block, and the read-back then holds every port within 5.3 ps. The setting
+reaches only the models; the flow's own timing and repairs keep the
+router's default, which is the more pessimistic on hold.
 
 Sign-off of release 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~

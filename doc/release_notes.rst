@@ -93,6 +93,13 @@ ones. The fault needs new base layers, so it is not fixed by ECO.
 With ``clk_core`` stopped, 5.0 still shows an abandoned transfer as one in
 flight until ``clk_core`` runs again, as the Interface now states.
 
+5.0's hand-off timing models time the inputs of a gate that carry one
+signal one by one, as sign-off's timer does (setting ``view_single_inputs``).
+Timed as switching together, the router's default, the SS model read
+``apb_paddr[4]``'s hold 26.3 ps more pessimistically than flat timing; now
+every port reads back within +0.19 and -5.25 ps at SS and +0.08 and
+-3.37 ps at FF. The models of 1.0 to 4.1 are unchanged.
+
 CI runs 5.0's function sign-off, the proof that no gated register misses a
 load, the added case on 4.1's RTL, and its placement with equivalence,
 spare check and early sign-off. The level passes sign-off on commit

@@ -293,9 +293,11 @@ count from the mean clock arrival that the SDC finds when it is read. With
 Sign-off then read +2.5 ps at lane 4's value inputs (step 5e), and the
 hand-off read-back failed its timing model: ``apb_paddr[4]``'s hold at SS
 was 31.4 ps more pessimistic in the model than flat (-42.8 against
--11.4 ps), over the 25 ps allowed, because the shallower ``pclk`` tree
-spread the arrivals of the registers that the port reaches. With the
-builder's own clusters (step 4) the worst gap is 18.1 ps. Steps 6 and 7
+-11.4 ps), over the 25 ps allowed. That was put down then to the
+shallower ``pclk`` tree spreading the arrivals of the registers that the
+port reaches; the section Timing model read-back below finds another
+cause, and the figure was not measured again. With the builder's own
+clusters (step 4) the worst gap was 18.1 ps. Steps 6 and 7
 keep those clusters and set the ECO's target to 8 ps, 3 ps over the margin
 for the 2.5 ps by which sign-off's extraction reads the lane inputs faster.
 On step 7:
@@ -424,15 +426,47 @@ layout (56 clusters, 63.7 um2 free, 1.5%).
 The hand-off views are written and read back (``make lp-handoff
 lp-check-handoff``). The pin compatibility with 1.0 holds: 1,446 of 1,446
 signal pin shapes, 163 of 163 supply shapes and 1,447 of 1,447 pin-order
-lines are equal. The timing model's read-back fails on one port:
+lines are equal. On the models as first written, the timing model's
+read-back failed on one port:
 
 .. code-block:: text
 
    handoff lib: FAIL slack: apb_paddr[4] hold at SS: model -16.210 ps, flat 10.099 ps, 26.3 ps pessimistic against 2.0 and 25.0 ps allowed
 
-The model merges registers of different clock arrival into one arc, and
-the ``pclk`` registers that ``apb_paddr[4]`` reaches are spread further on
-this layout than on step 6's (18.1 ps). This read-back is open on 5.0.
+Timing model read-back
+----------------------
+
+The model was first thought to merge ``pclk`` registers of different clock
+arrival into one arc. Read on this layout, that does not hold. The
+router's own flat timing of the final netlist and SPEF, with the
+read-back's constraints, gives the port the same -16.21 ps as the model, so
+the model is faithful to the router's timer, and the two timers differ. On
+the worst path of each, stage delays agree to 0.1 ps up to the decode's
+complex gates: ``u_config.u_walker._2114_`` (OA331x1) reads 30.6 ps in the
+router and 51.4 ps in sign-off's timer, and the path through
+``u_config.u_apb._454_`` (OA331x1) and ``_455_`` (AO332x1) reaches
+``apb_pslverr`` at 174.8 ps in the router against at least 200.2 ps in
+sign-off's. These gates have one net on two of their inputs (A1 and B1 of
+``_2114_``), and the router times such inputs as switching together,
+which makes the gate faster on the early side. Sign-off's timer takes each
+input alone. The figures of the 64-sink tree (31.4 ps) and of step 6
+(18.1 ps) above were taken the same way and were not measured again.
+
+5.0's settings now give ``view_single_inputs 1``, and the models are
+written with those inputs timed one by one (``make lp-handoff`` on the
+unchanged layout ``753d60c9...``). Every read-back of the views then
+passes (``make lp-check-handoff``, exit 0):
+
+.. code-block:: text
+
+   handoff lib: SS: 1439 ports, 2820 setup and hold slacks compared, most optimistic +0.19 ps (out_value[141] hold), most pessimistic -5.25 ps (out_level[52] setup)
+   handoff lib: FF: 1439 ports, 2820 setup and hold slacks compared, most optimistic +0.08 ps (scan_in[0] hold), most pessimistic -3.37 ps (out_level[49] setup)
+   handoff: every view in build/lp/handoff reads back
+   handoff compat: the abstract and pin order equal the base
+
+The other levels keep the router's default, so their models stay as
+released; 1.1's SS model reads ``apb_paddr[4]``'s hold 21.4 ps pessimistic
+in its release read-back, inside the bound.
 
 CI
 --
@@ -465,6 +499,9 @@ Not done or not judged
   At placement it reads about 2.0 mW low for want of a clock tree, and on
   global routes after the tree it is within 0.15 mW of sign-off. The simulation's build
   takes about 9 minutes for each netlist.
+- The 64-sink tree (step 5e) was not tried again with the models' inputs
+  timed one by one, so whether it would pass the read-back now is not
+  known; it also missed lane 0's input hold before repair.
 - Step 2's area and wire were not read before its folder was reused.
 - Sizing for power (``power_setup_margin``) was measured once, on step 3,
   and left off. It was not tried on the release layout.
