@@ -102,11 +102,15 @@ every port reads back within +0.19 and -5.25 ps at SS and +0.08 and
 
 CI runs 5.0's function sign-off, the proof that no gated register misses a
 load, the added case on 4.1's RTL, and its placement with equivalence,
-spare check and early sign-off. The level passes sign-off on commit
-``0b5a4d8`` (``runs/16_power_recovery.rst``). Its release runs,
-``signoff run --release`` on all seven levels within one clean-checkout
-``make signoff``, are still to be made, so 4.1 stays the newest released
-level.
+spare check and early sign-off.
+
+The release commit is ``ed02279``. In a clean clone of it, ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` rebuilt all seven layouts byte for byte and
+exited 0 after 135 min 25 s alone on the machine: every level's
+``signoff run --release`` gave SIGNOFF PASS with the lock compared
+(``rba_lp`` 29 passed, its goals with ``power_mw`` among them), and every
+own check, equivalence check, spare check, hand-off view and read-back
+passed (``runs/17_release_5.rst``).
 
 Releases 4.0 and 4.1
 --------------------

@@ -406,6 +406,18 @@ cause and what followed.
      - 4,220
      - 53.6%
      - 16_power_recovery
+   * - Release 5.0, clean checkout
+     - ``ed02279``
+     - SIGNOFF PASS for all seven levels with the release bars, and ``make
+       signoff`` from a clean checkout, every layout rebuilt byte for byte
+     - +74.5
+     - 0
+     - +7.4
+     - 0
+     - 0 judged
+     - 4,220
+     - 53.6%
+     - 17_release_5
 
 Records:
 
@@ -427,6 +439,7 @@ Records:
    14_tapeout_base
    15_release_4
    16_power_recovery
+   17_release_5
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
