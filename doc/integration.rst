@@ -210,18 +210,20 @@ Clocks and resets
    * - Pin
      - Function
    * - ``clk_core``
-     - 900 MHz (1.111 ns), the channel controller's clock
+     - 900 MHz (1.111 ns) or slower, the channel controller's clock
    * - ``pclk``
-     - 100 MHz (10 ns), asynchronous to ``clk_core``
+     - 100 MHz (10 ns) or slower, asynchronous to ``clk_core`` at any ratio
    * - ``rst_core_n``
      - reset of the ``clk_core`` domain, active low, asynchronous at the pin
    * - ``presetn``
      - reset of the ``pclk`` domain, active low, asynchronous at the pin
 
-Each reset pin is synchronized inside the block in its own clock domain, and
-all logic resets synchronously. A reset therefore acts only while its clock
-runs. Hold each reset low for at least three edges of its own clock, which
-covers the two synchronizer stages and the edge at which the registers clear.
+Either clock may run at its stated frequency or slower, at any ratio to the
+other, and either may be paused or stopped. Each reset pin is synchronized
+inside the block in its own clock domain, and all logic resets
+synchronously. A reset therefore acts only while its clock runs. Hold each
+reset low for at least three edges of its own clock, which covers the two
+synchronizer stages and the edge at which the registers clear.
 
 At power-on, assert both resets, start both clocks and release the resets in
 either order. The core then has no configuration and keeps its readys and

@@ -26,7 +26,7 @@ Ports
    * - ``clk_core``
      - 1
      - in
-     - core clock, 1.111 ns
+     - core clock, period 1.111 ns or longer
    * - ``rst_core_n``
      - 1
      - in
@@ -34,7 +34,8 @@ Ports
    * - ``pclk``
      - 1
      - in
-     - APB clock, 10 ns, asynchronous to ``clk_core``
+     - APB clock, period 10 ns or longer, asynchronous to ``clk_core`` at
+       any ratio
    * - ``presetn``
      - 1
      - in
@@ -331,9 +332,10 @@ their second entries have rep 3, 2 and 1.
 Registers
 ---------
 
-The APB4 slave has no wait states: ``apb_pready`` is high except while the
-``pclk`` domain is in reset, when it is low and no access completes. Reads
-return the register in the access phase. Addresses are byte addresses.
+``apb_pready`` is low while the ``pclk`` domain is in reset and in the first
+``pclk`` cycle after it, and no access completes while it is low. The APB4
+slave has no other wait states. Reads return the register in the access
+phase. Addresses are byte addresses.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +381,11 @@ return the register in the access phase. Addresses are byte addresses.
 
 Unused bits read 0. No register but ``ID`` has a field in bits 30 to 24,
 so those bits read 0 in every other register, and in all registers of
-releases before 4.1. The reset value of every register is 0, except ``ID``, whose
-value is fixed instead: every read of it returns the release's value once
-``presetn`` has ended. No read returns an unknown bit once ``presetn`` has
-ended.
+releases before 4.1. The reset value of every register is 0, except
+``STATUS``, whose fields show the block's state (0x0000_0001 after power-on
+reset), and ``ID``, whose value is fixed instead: every read of it returns
+the release's value once ``presetn`` has ended. No read returns an unknown
+bit once ``presetn`` has ended.
 
 ``ID`` is present from release 4.1 and gives the part and its revision:
 
@@ -456,12 +459,14 @@ changes can show a mix of the old and the new mask.
        yet followed the last change of ``ENABLE``, or a flush has not
        finished
    * - ``SCHEMA_ERR``
-     - the last ``COMMIT`` was rejected; cleared by the next ``COMMIT``
+     - the last ``COMMIT`` was rejected; cleared when the next ``COMMIT`` is
+       written
    * - ``ISO_ERR``
      - ``col_iso`` rose while a switched lane was active; cleared by the next
        successful ``COMMIT`` and by a core reset
    * - ``ERR_CAUSE``
-     - why the last ``COMMIT`` was rejected, see Schema
+     - why the last ``COMMIT`` was rejected, see Schema; cleared when the
+       next ``COMMIT`` is written
    * - ``ACTIVE``
      - the core's active-lane mask
 
@@ -566,9 +571,13 @@ the output buffer, the shadow configuration and its valid flag, and
 ``ISO_ERR``. ``out_valid`` and every ready are low while it is in reset and
 after it, until the core holds a valid configuration again and is enabled.
 ``CFG_VALID`` reads 0, so software must disable, ``COMMIT`` and enable again.
-``IDLE`` reads 1 while the core is in reset.
-If a ``COMMIT`` transfer was in flight, it completes after the reset
-without loading the core, and ``CFG_VALID`` reads 0.
+``IDLE`` reads 1 while the core is in reset. The core follows ``ENABLE`` only
+outside its reset, so if ``ENABLE`` was 1 when a core reset began or changes
+during it, ``BUSY`` reads 1 until the core has followed it after the reset.
+A ``COMMIT`` written while the core is held in reset completes without a
+load (``CFG_VALID`` 0, ``ACTIVE`` 0), while a request that first reaches the
+core after the reset has ended is loaded (``CFG_VALID`` 1, with the new
+settings). ``STATUS`` always shows what the core holds.
 
 ``presetn`` alone clears the registers, the schema and the walker, and
 clears ``ENABLE``. The core sees ``ENABLE`` fall and disables and flushes
@@ -585,8 +594,10 @@ until the answer has fallen, three ``clk_core`` cycles after ``clk_core``
 runs again, and crossed into ``pclk`` in two more ``pclk`` cycles.
 ``CFG_VALID`` then reads 1 again, with the new settings. Releases 1.0 to 4.1 read ``BUSY`` 1 and
 ``CFG_VALID`` 0 from the first access in that case, and also after a
-``presetn`` of one or two ``pclk`` cycles with ``clk_core`` running, which
-5.0 corrects (Release notes of rba, Errata).
+``presetn`` of one or two ``pclk`` cycles with ``clk_core`` running. Such a
+pulse is shorter than the Integration notes of rba allow, and 5.0 answers it
+as a longer ``presetn``, with ``CFG_VALID`` 1 from the first access (Release
+notes of rba, Errata).
 
 Switched lanes
 --------------
@@ -611,6 +622,7 @@ back. The switched lanes' counters start from 0 after power returns.
 Latency and throughput
 ----------------------
 
-With empty queues and ``out_ready`` high, an entry accepted at a
-``clk_core`` edge leaves in an output beat taken at most nine edges later. With every active lane streaming
+With empty queues and ``out_ready`` high, an entry leaves in an output beat
+taken at most nine ``clk_core`` edges after the edge at which the last entry
+or value that the beat needs is accepted. With every active lane streaming
 one-entry records and ``out_ready`` high, a record leaves every two cycles.

@@ -555,10 +555,11 @@ Core reset alone
    ``ENABLE``. The readys and ``out_valid`` stay low, because the core has no
    valid configuration, so a transfer offered in the first cycle after the
    reset is not taken.
-#. Software writes ``ENABLE`` = 0, waits for ``IDLE``, writes ``COMMIT`` (the
-   schema registers are intact) and enables again. A ``COMMIT`` transfer
-   that was in flight during the reset completes after it, and the core then
-   holds the new settings.
+#. Software writes ``ENABLE`` = 0, waits for ``IDLE`` 1 and ``BUSY`` 0,
+   writes ``COMMIT`` (the schema registers are intact) and enables again. A
+   ``COMMIT`` whose walk or transfer overlaps a core reset completes after
+   it, and the core then holds either the new settings, with ``CFG_VALID`` 1,
+   or no configuration, with ``CFG_VALID`` 0.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -575,8 +576,9 @@ APB reset alone
    ``ENABLE`` = 0. It keeps its shadows and its configuration-valid flag. A
    handshake in flight is abandoned, and the core holds the old settings or
    the new ones depending on whether it had loaded them.
-#. The pin rises and the APB reset falls two edges later. The first access
-   completes normally. ``STATUS`` reads ``CFG_VALID`` = 1 if the core held
+#. The pin rises and the APB reset falls two edges later, and
+   ``apb_pready`` rises at the next edge. The first access completes
+   normally. ``STATUS`` reads ``CFG_VALID`` = 1 if the core held
    a configuration, and ``BUSY`` = 1 until the flush is seen finished, and
    then ``IDLE`` = 1.
 #. Software waits for ``BUSY`` to fall and may enable again, which runs the
@@ -1963,7 +1965,7 @@ but not the acknowledge's synchronizer, which showed the abandoned transfer
 as one in flight. That is an erratum of releases 1.0 to 4.1 (Release notes
 of rba). In 5.0 ``presetn`` resets that synchronizer. The core's
 acknowledge falls about 3 ``clk_core`` cycles after the request, well
-inside the shortest ``presetn``.
+inside the shortest ``presetn`` at the stated clock frequencies.
 
 Hand-off timing models
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -86,12 +86,15 @@ gives ``CFG_VALID`` 1, and ``LANE_CFG`` reads 0 while it lasts. Schema,
 ``apb_pslverr``. ``presetn`` cleared the request but not the acknowledge's
 synchronizer, which showed the abandoned transfer as one in flight. 5.0's
 bench finds it at 6 of 66 cuts on 4.1's RTL (``make lp-bench-41``), and
-5.0 resets that synchronizer with ``presetn``. The core's settings were
-never mixed: after every cut it ran exactly the old or exactly the new
-ones. The fault needs new base layers, so it is not fixed by ECO.
+5.0 resets that synchronizer with ``presetn``. Such a pulse is shorter
+than the three ``pclk`` edges that the Integration notes require, and 5.0
+answers it as a longer ``presetn``, with ``CFG_VALID`` 1 from the first
+access. The core's settings were never mixed: after every cut it ran
+exactly the old or exactly the new ones. The fault needs new base layers,
+so it is not fixed by ECO.
 
 With ``clk_core`` stopped, 5.0 still shows an abandoned transfer as one in
-flight until ``clk_core`` runs again, as the Interface now states.
+flight until ``clk_core`` runs again, as the Interface states.
 
 5.0's hand-off timing models time the inputs of a gate that carry one
 signal one by one, as sign-off's timer does (setting ``view_single_inputs``).
