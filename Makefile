@@ -33,6 +33,10 @@ include lp/lp.mk
 include lp/lp_layout.mk
 include lp/lp_signoff.mk
 include lp/lp_handoff.mk
+include lp1/lp1.mk
+include lp1/lp1_layout.mk
+include lp1/lp1_signoff.mk
+include lp1/lp1_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
@@ -65,7 +69,7 @@ signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 # SIGNOFF_PARALLEL at a time, the longest first, each with its own log in
 # build/signoff/logs.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := g8800 compact lp rba eco1 spare eco2
+SIGNOFF_LEVELS := g8800 compact lp lp1 rba eco1 spare eco2
 SIGNOFF_LEVEL_THREADS ?= 4
 SIGNOFF_PARALLEL ?= 4
 # SIGNOFF_RUN_FLAGS = --release runs each level's sign-off against the
@@ -74,7 +78,7 @@ SIGNOFF_RUN_FLAGS ?=
 
 signoff: $(RF_VIEWS)
 	$(MAKE) final
-	$(MAKE) eco1-src eco1-synth eco2-src lp-src
+	$(MAKE) eco1-src eco1-synth eco2-src lp-src lp1-src
 	$(MAKE) spare-final
 	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs
 	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I @level@ sh -c \

@@ -11,6 +11,8 @@ HANDOFF_CORNERS ?= SS FF
 HANDOFF_SDC_MODES ?= func coloff shift
 HANDOFF_SDC_DIR ?= constraints
 HANDOFF_TIMEOUT ?= 1800
+# The design description whose RTL the RTL UPF is read against
+HANDOFF_DESIGN ?= design.json
 YOSYS ?= yosys
 LANES ?= 7
 
@@ -145,7 +147,7 @@ check-handoff-netlist:
 check-handoff-upf:
 	$(call handoff_need,$(HANDOFF_DIR)/rba.upf)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@UPF_FILE=$(HANDOFF_DIR)/rba.upf RESULTS_DIR=$(HANDOFF_CHECK_DIR) LANES=$(LANES) \
+	@UPF_FILE=$(HANDOFF_DIR)/rba.upf RESULTS_DIR=$(HANDOFF_CHECK_DIR) LANES=$(LANES) DESIGN_JSON=$(HANDOFF_DESIGN) \
 	  timeout $(HANDOFF_TIMEOUT) $(YOSYS) -q -c checks/handoff_upf.tcl > $(HANDOFF_CHECK_DIR)/upf.log 2>&1; \
 	  status=$$?; grep '^handoff' $(HANDOFF_CHECK_DIR)/upf.log; \
 	  grep -q '^handoff upf: [0-9]* names' $(HANDOFF_CHECK_DIR)/upf.log \

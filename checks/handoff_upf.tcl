@@ -22,7 +22,13 @@ proc fail {kind text} {
 # project's own models, because the reader stops at an unknown module.
 package require json
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
-set design [json::json2dict [read [set channel [open $project_dir/design.json]]]]
+# DESIGN_JSON names a level's own design description, whose paths count from
+# the project's root
+set design_file $project_dir/design.json
+if {[info exists ::env(DESIGN_JSON)]} {
+  set design_file [file join $project_dir $::env(DESIGN_JSON)]
+}
+set design [json::json2dict [read [set channel [open $design_file]]]]
 close $channel
 set sources [lmap file [dict get $design files] {file join $project_dir $file}]
 set models [lsort [glob $project_dir/models/*.v]]

@@ -70,8 +70,12 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 # The reset pins have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
-# col_iso enters a synchronizer in each domain and also closes the clamps
-# directly, up to the lane outputs and the merge, all within one core period
+# col_iso enters a two-flop synchronizer in each domain and closes the clamps
+# towards the ports directly, so its paths end at those first stages and at
+# output ports, all within one core period. The clamps of the merge flags and
+# idle flags follow the synchronized iso_core. Releases up to 5.0 close those
+# from the pin too, so there the pin reaches the merge's registers, whose
+# capture this bound limits in delay but does not make consistent.
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports col_iso]
 # col_iso has no hold relation to either clock
 set_false_path -hold -from [get_ports col_iso]

@@ -1,5 +1,5 @@
 # Sign-off of rba, flat, one level
-include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_7200.toml"]
+include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml", "signoff/rba_7200.toml"]
 design = "design.json"
 patience = 3.0
 

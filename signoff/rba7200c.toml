@@ -1,6 +1,6 @@
 # Sign-off of the compact part: release 1.1's function at 900 MHz in the
 # chip's slot of 79.92 x 150.66 um
-include = ["signoff/rba7200c.limits.toml", "signoff/rba_common.toml"]
+include = ["signoff/rba7200c.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml"]
 design = "build/compact/design.json"
 patience = 3.0
 

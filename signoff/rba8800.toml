@@ -1,6 +1,6 @@
 # Sign-off of speed grade 8800: release 1.1's function with clk_core at
 # 1.1 GHz, laid out again on release 1.0's outline and pins
-include = ["signoff/rba8800.limits.toml", "signoff/rba_common.toml"]
+include = ["signoff/rba8800.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml"]
 design = "build/g8800/design.json"
 patience = 3.0
 

@@ -28,11 +28,6 @@ from = ["rst_core_n", "presetn"]
 reason = "reset pins, each synchronized in its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["col_iso"]
-reason = "The power manager's isolation request closes the clamps at once, so that they act with clk_core stopped or in reset, and passes a synchronizer in each clock domain. It may change only while the core is disabled and idle with no switched lane active, when the clamped flags are masked out of the merge and the clamped idle flags already read 1, so its direct path changes no register; the isolation runs of the testbench and the isolation simulation of the netlist test this."
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_cfg_xfer.req", "u_config.u_cfg_xfer.ack", "u_config.u_cfg_xfer.en_req", "u_config.u_cfg_xfer.core_busy", "u_config.u_cfg_xfer.cfg_valid", "u_config.u_cfg_xfer.active", "u_config.u_cfg_xfer.iso_err"]
 reason = "the configuration handshake, ENABLE and the core's status flags, each a single register into a two-flop synchronizer"

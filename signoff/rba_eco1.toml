@@ -1,7 +1,7 @@
 # Sign-off of ECO 1 on release 1.0: LANE_CFG reads 0 while CFG_VALID reads 0.
 # The limits and the shared settings are 1.0's. The RTL and bench are the
 # patched copy, and the layout is 1.0's routed database after the ECO stage.
-include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_7200.toml"]
+include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml", "signoff/rba_7200.toml"]
 design = "build/eco1/design.json"
 patience = 3.0
 

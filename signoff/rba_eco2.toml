@@ -2,7 +2,7 @@
 # metal only from spare cells. The limits and shared settings are 1.0's, the
 # RTL and bench the patched copy, and the layout the tape-out base's routed
 # database after the ECO stage.
-include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_7200.toml"]
+include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml", "signoff/rba_7200.toml"]
 design = "build/eco2/design.json"
 patience = 3.0
 

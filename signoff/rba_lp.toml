@@ -2,7 +2,7 @@
 # clock gates for power, laid out on release 1.0's outline, pins and grid
 # with the tape-out base's spare cells. The limits are the part's own locked
 # file with its power goal; the shared settings are 1.0's.
-include = ["signoff/rba_lp.limits.toml", "signoff/rba_common.toml", "signoff/rba_7200.toml"]
+include = ["signoff/rba_lp.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml", "signoff/rba_7200.toml"]
 design = "build/lp/design.json"
 patience = 3.0
 

@@ -1,7 +1,7 @@
 # Sign-off of the tape-out base: release 1.1's function at 900 MHz, laid out
 # again on release 1.0's outline, pins and grid with spare cells. The limits
 # and shared settings are 1.0's; the RTL and bench are release 1.1's.
-include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_7200.toml"]
+include = ["signoff/rba.limits.toml", "signoff/rba_common.toml", "signoff/rba_iso_pin.toml", "signoff/rba_7200.toml"]
 design = "build/eco1/design.json"
 patience = 3.0
 
