@@ -130,12 +130,16 @@ Results are given in the runs record.
        value, or while ``clk_core`` is stopped. Unknowns from the dead region
        then reach the outputs and the ``pclk`` status flops.
      - medium
-     - The clamp enable is ``col_iso`` or ``iso_core``, opened only by
-       ``scan_mode``, and ``iso_core`` resets to 1.
+     - ``iso_core`` resets to 1. The clamps on the ports take ``col_iso`` or
+       ``iso_core``. Those of the merge flags and idle flags take
+       ``iso_core`` alone, so that the pin reaches no register unsynchronized,
+       and a switched lane outside the active mask counts as idle (release
+       5.1; earlier releases clamp them from the pin too). ``scan_mode``
+       alone opens them.
      - The isolation simulation with the rail off (``make
        check-isolation``), once with a core reset in mid-traffic and once
-       with ``clk_core`` stopped when ``col_iso`` rises. It passes on the
-       placed netlist; the final netlist's run comes with routing.
+       with ``clk_core`` stopped when ``col_iso`` rises, on every level's
+       final netlist.
    * - 9
      - Sign-off would count the RF power twice. The kit's RF Liberty gives
        each RF about 5 mW of clock and leakage power, to which the required

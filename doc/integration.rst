@@ -269,8 +269,9 @@ of the project to read them.
      - asynchronous
 
 The readys and ``out_valid`` are driven from registers. ``col_iso`` also
-closes the clamps on the switched lanes' outputs directly, so those outputs
-change without a clock edge when it rises.
+closes the clamps on the switched lanes' port outputs directly, so those
+outputs change without a clock edge when it rises. Inside the block it
+reaches only its two synchronizers.
 
 Power domains
 -------------
@@ -334,17 +335,18 @@ A switched-off lane therefore reads as absent (``out_level`` = 8'hF0) on the
 west edge.
 
 The power manager drives ``col_iso`` and switches ``VDD_COL`` at its
-external regulator. ``col_iso`` closes the clamps directly and also passes a
-two-flop synchronizer on ``clk_core`` whose output holds the switched lanes
-in synchronous reset. Before power-down, software must have committed a
+external regulator. ``col_iso`` closes the clamps on the ports directly and
+also passes a two-flop synchronizer on ``clk_core`` whose output closes the
+clamps towards the merge and holds the switched lanes in synchronous reset. Before power-down, software must have committed a
 schema with no leaf on lanes 3 to 6 and left the block disabled and idle.
 Then:
 
-#. Raise ``col_iso``. The clamps close at once, with or without
+#. Raise ``col_iso``. The clamps on the ports close at once, with or without
    ``clk_core``.
-#. Two ``clk_core`` edges later the switched lanes are held in reset.
+#. Two ``clk_core`` edges later the clamps towards the merge close and the
+   switched lanes are held in reset.
 #. At least four ``clk_core`` cycles after ``col_iso`` rose, remove
-   ``VDD_COL``.
+   ``VDD_COL``. In this sequence ``clk_core`` may be stopped through them.
 
 To power up:
 
@@ -360,7 +362,9 @@ To power up:
 
 ``col_iso`` must not change while the block is enabled or while a switched
 lane is active. If it does, the block sets ``ISO_ERR``, drops the switched
-lanes and keeps the others aligned.
+lanes at one ``clk_core`` edge and keeps the others aligned, provided that
+``clk_core`` runs four cycles before ``VDD_COL`` is removed (Release notes of
+rba, Errata, for releases up to 5.0).
 
 Bumps and power grid
 --------------------

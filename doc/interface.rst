@@ -394,6 +394,7 @@ Release  ``ID``           ``MAJOR``  ``MINOR``
 =======  ===============  =========  =========
 4.1      0x7200_0401      4          1
 5.0      0x7200_0500      5          0
+5.1      0x7200_0501      5          1
 =======  ===============  =========  =========
 
 Releases before 4.1 answer 0x010 as an unmapped address, so a part that
@@ -602,12 +603,14 @@ notes of rba, Errata).
 Switched lanes
 --------------
 
-``col_iso`` high clamps every signal from the switched lanes at once, even
-with ``clk_core`` stopped: readys to 0, output slices to an absent lane, merge
-flags to none, idle flags to 1. A two-flop synchronizer gives ``iso_core``,
-which is 1 in reset. While ``iso_core`` is 1 the switched lanes are held in
-reset and count as idle. The clamps open when both ``col_iso`` and ``iso_core``
-are low, or when ``scan_mode`` is 1.
+``col_iso`` high clamps the switched lanes' port signals at once, even with
+``clk_core`` stopped: readys to 0, output slices to an absent lane. A two-flop
+synchronizer gives ``iso_core``, which is 1 in reset. ``iso_core`` clamps the
+lanes' merge flags to none and idle flags to 1, so the merge sees them leave
+at one ``clk_core`` edge. While ``iso_core`` is 1 the switched lanes are held
+in reset. A switched lane outside the active mask counts as idle. The port
+clamps open when both ``col_iso`` and ``iso_core`` are low, the others when
+``iso_core`` is low, and all of them when ``scan_mode`` is 1.
 
 ``col_iso`` may change only while the core is disabled and idle and no
 switched lane is active. If ``iso_core`` is 1 while a switched lane is in the
@@ -617,7 +620,11 @@ aligned.
 
 The power manager raises ``col_iso`` at least four ``clk_core`` cycles before
 it removes ``VDD_COL`` and lowers it at least four cycles after ``VDD_COL`` is
-back. The switched lanes' counters start from 0 after power returns.
+back. With the core disabled and idle and no switched lane active,
+``clk_core`` may be stopped through those four cycles. If a switched lane was
+active, ``clk_core`` must run them, so that ``iso_core`` has dropped the lanes
+before their supply goes. The switched lanes' counters start from 0 after
+power returns.
 
 Latency and throughput
 ----------------------

@@ -101,9 +101,14 @@ the queue for the beats already accepted, and no skid register is needed.
 Empty slots (rep 15) are dropped here. The packer collects pairs into a
 46-bit word of four pairs (32 bits), a fill mask (4), a record-start flag per
 pair (rep 0) and a value-present flag per pair (def at least ``D``, never
-for a chunk end). Two bits are unused. A word is written when it is full, or
-in a cycle that brings no new pair, so that a lone entry does not wait for
-company. The write uses the RF's bit mask to cover only the pairs written.
+for a chunk end). Two bits are unused. Pairs are written into the open word
+as they arrive, under the RF's bit mask. The word is closed when it is full,
+or in a cycle that brings no new pair while no earlier word waits to be read.
+A lone entry into an empty queue thus leaves at once, and entries that arrive
+one at a time behind waiting words share a word, so a lane takes well over
+the 60 entries that the Interface promises however the pairs come: 116 to
+127 in the bench's stall patterns from release 5.1 (the Release notes of rba
+give the limit of earlier releases).
 
 **Level and value queues.** Each lane has a level RF of 32 words, which is
 128 entries, and a value RF of 128 words of 64 bits. The value stream has
@@ -589,13 +594,20 @@ APB reset alone
 Switched lanes
 --------------
 
-``col_iso`` closes the clamps directly, and passes a two-flop synchronizer in
-``PD_TOP`` whose output ``iso_core`` resets to 1. The clamp enable is
-``col_iso`` or ``iso_core``, and ``scan_mode`` forces it open. The clamps
-therefore close as soon as the pin rises, even with ``clk_core`` stopped or
-in reset, and open in the cycle that the region leaves reset. While
-``iso_core`` is 1 the switched lanes are held in synchronous reset, and the
-merge and the idle reduction treat them as inactive.
+``col_iso`` passes a two-flop synchronizer in ``PD_TOP`` whose output
+``iso_core`` resets to 1. The clamps on signals that leave the block take
+``col_iso`` or ``iso_core`` (``iso_en``), so they close as soon as the pin
+rises, even with ``clk_core`` stopped or in reset. The clamps of the merge
+flags and idle flags, which feed ``clk_core`` registers, take ``iso_core``
+alone (``merge_iso_en``), so every register of the merge sees the switched
+lanes leave at the same edge, the one at which ``merge_active`` drops them;
+the pin itself reaches no register but its two synchronizers. ``scan_mode``
+forces both enables open. All clamps open in the cycle that the region leaves
+reset. While ``iso_core`` is 1 the switched lanes are held in synchronous
+reset, and the merge and the idle reduction treat them as inactive. A
+switched lane outside the active mask also counts as idle, so that with
+``clk_core`` stopped while the rail goes off, the first edges after it
+restarts take nothing from the region before ``iso_core`` rises.
 
 About 115 signals leave each switched lane, each through one kit cell placed
 in the always-on area:
@@ -618,10 +630,10 @@ in the always-on area:
    * - ``out_level`` def bits [3:0]
      - 0
      - AND
-   * - merge flags (ready, start, continuation, end)
+   * - merge flags (ready, start, continuation, end), on ``merge_iso_en``
      - 0
      - AND
-   * - the lane's idle flag
+   * - the lane's idle flag, on ``merge_iso_en``
      - 1
      - OR
    * - the lane's ``scan_out``
@@ -635,12 +647,13 @@ the merge, and counts as idle, so software can reconfigure the block with
 **Power-down.** Software first commits a schema with no leaf on the switched
 lanes and leaves the block disabled and idle. Then:
 
-#. The power manager raises ``col_iso``. The clamps close at once.
-#. Two ``clk_core`` edges later ``iso_core`` is 1 and the switched lanes are
-   held in reset.
+#. The power manager raises ``col_iso``. The clamps on the ports close at
+   once.
+#. Two ``clk_core`` edges later ``iso_core`` is 1, the clamps towards the
+   merge close and the switched lanes are held in reset.
 #. At least four ``clk_core`` cycles after ``col_iso`` rose, ``VDD_COL`` may
    be removed. The four cycles cover the synchronizer, the reset edge and one
-   cycle to spare.
+   cycle to spare. In this sequence ``clk_core`` may be stopped through them.
 
 **Power-up.**
 
@@ -656,10 +669,12 @@ lanes and leaves the block disabled and idle. Then:
 
 If ``col_iso`` rises while a switched lane is in the active mask, ``ISO_ERR``
 is set and those lanes leave the mask, as the Interface of rba states in
-section Switched lanes. The other lanes go on, still aligned.
+section Switched lanes. The other lanes go on, still aligned, provided that
+``clk_core`` runs four cycles before ``VDD_COL`` goes.
 
-The UPF (``upf/rba.upf``) declares ``PD_TOP`` and ``PD_COL``, their supplies
-and the isolation strategy that the clamps implement. ASAP7 has no
+The UPF (``upf/rba.upf``; ``lp1/rba.upf`` from release 5.1, with the merge's
+clamps on ``merge_iso_en``) declares ``PD_TOP`` and ``PD_COL``, their supplies
+and the isolation strategies that the clamps implement. ASAP7 has no
 isolation or switch cells, so the UPF documents the intent and the clamps are
 plain gates kept by name.
 
