@@ -11,7 +11,7 @@ LP1_SRC := $(LP1_DIR)/src
 LP1_PATCHES := $(LP_PATCHES) lp1/lp1_fix.patch lp1/lp1_tb.patch
 LP1_FLOW := $(LP1_DIR)/flow
 LP1_SYN := $(LP1_DIR)/syn
-LP1_SETTINGS := $(LP_SETTINGS)
+LP1_SETTINGS := lp1/settings.tcl
 
 # ID of release 5.1, which the APB read check expects
 LP1_ID := 72000501

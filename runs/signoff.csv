@@ -118,3 +118,20 @@ rba_spare,setup_slack_ns,0.093774
 rba_spare,synth_cells,21934
 rba_spare,timed_endpoints,49268
 rba_spare,wire_length_um,195749
+rba_lp1,bench_latency_cycles,6
+rba_lp1,bench_workload_cycles,3998
+rba_lp1,bench_workload_records,1999
+rba_lp1,cell_area_um2,4271.08
+rba_lp1,core_area_um2,13149.5
+rba_lp1,cycles_per_record,2
+rba_lp1,die_area_um2,14188.6
+rba_lp1,excepted_endpoints,14682
+rba_lp1,exceptions,14
+rba_lp1,hold_slack_ns,0.00751
+rba_lp1,max_delays_ns,11.111
+rba_lp1,period_ns,1.111
+rba_lp1,power_mw,25.2861
+rba_lp1,setup_slack_ns,0.116456
+rba_lp1,synth_cells,22332
+rba_lp1,timed_endpoints,49799
+rba_lp1,wire_length_um,180127
