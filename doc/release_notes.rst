@@ -5,8 +5,114 @@ Every release of ``rba`` is a level with a sign-off configuration of its
 own in ``signoff/``, and it keeps the layouts of the earlier releases byte
 for byte. Releases 1.0 and 1.1 are the DDR5-7200 part, release 2.0 is speed
 grade 8800, release 3.0 the compact part, releases 4.0 and 4.1 the
-DDR5-7200 part's tape-out base and its first metal-only ECO, and release 5.0
-its revision for less power. The newest release comes first.
+DDR5-7200 part's tape-out base and its first metal-only ECO, release 5.0
+its revision for less power, and release 5.1 that revision with two faults
+mended. The newest release comes first.
+
+Release 5.1
+-----------
+
+Release 5.1 (``rba_lp1``) is release 5.0 with two faults mended, laid out
+again by 5.0's flow on the same outline, pins, grid, bump offset,
+constraints and 56 spare clusters: the level queue's packing, so that every
+lane takes at least 60 level entries however its pairs come, and the
+clamps of the merge flags and idle flags, which take the synchronized
+``iso_core`` instead of ``col_iso``, so that the pin reaches no register but
+its two synchronizers (Errata below). ``ID`` reads 0x7200_0501 (``MAJOR`` 5,
+``MINOR`` 1). Its sign-off configuration ``signoff/rba_lp1.toml`` includes
+5.0's locked limits, ``signoff/rba_lp.limits.toml``, with the goal of
+``power_mw`` at most 25.5, and declares ``col_iso`` as entering only its
+synchronizers, which sign-off's crossing check verifies. 5.1 has its own RTL
+UPF (``lp1/rba.upf``). Releases 1.0 to 5.0 keep their layouts byte for
+byte.
+
+.. image:: layout_lp1.png
+   :alt: routed layout of release 5.1, north up: the PD_COL region in the north half, register files facing west, spare clusters among the logic
+
+The mended netlist, laid out with 5.0's settings, routed at 54.2%, over the
+54% ceiling: its tree took 65 more ``clk_core`` buffers, and its repairs 186
+more hold buffers, most of them on the output slots' head registers, whose
+gate the tree clocks 13 to 21 ps after the tail registers' gate in four
+lanes. A tighter skew limit on the tree (20 ps) and clusters of 64 sinks
+each routed at 54.1% to 54.6%. 5.1 sizes for power on global routes above
+80 ps of setup (``lp1/settings.tcl``), which spared 189 hold buffers, most
+of them at the lane inputs, and routes at 54.0%, at the ceiling
+(``runs/18_release_5_1.rst``).
+
+=====================================  ==========================  ==========================
+Figure                                 5.0 ``rba_lp``              5.1 ``rba_lp1``
+=====================================  ==========================  ==========================
+power on ``test=workload``             25.193 mW                   25.286 mW
+setup, hold (sign-off)                 +74.5 ps, +7.4 ps           +116.5 ps, +7.5 ps
+utilization (metrics check)            53.9%                       54.0%
+SLVT                                   2.7%                        0.3%
+cells synthesized, placed              22,284, 28,294              22,332, 28,497
+drop ``VDD``, ``VDD_COL``, ``VSS``     1.29%, 1.43%, 1.73%         1.14%, 1.31%, 1.77%
+wire length                            177,526 um                  180,127 um
+port-register skew (sign-off, SS)      14.3 ps                     22.2 ps
+=====================================  ==========================  ==========================
+
+======================================  ==================================================
+``make`` target                         What it does
+======================================  ==================================================
+``lp1-src``, ``lp1-synth``              the patched copy (5.0's patches, then
+                                        ``lp1/lp1_fix.patch`` and ``lp1/lp1_tb.patch``)
+                                        and its synthesis
+``lp1-bench-50``                        5.1's stall cases on 5.0's RTL, which must fail
+                                        at the added cases and nowhere else
+``lp1-final``                           the flow from floorplan to GDS in ``build/lp1``
+``lp1-check-spares-place``,             the spare check on the placed and final layouts
+``lp1-check-spares-final``
+``signoff-lp1``                         its sign-off, own checks, equivalence, spare
+                                        check, hand-off views and read-back
+======================================  ==================================================
+
+CI runs 5.1's function sign-off, the added cases on 5.0's RTL, and its
+placement with equivalence, spare check and early sign-off.
+
+The release runs of 5.1 are not made yet.
+
+Errata of releases 1.0 to 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both faults are in every release and part before 5.1: 1.0 (``rba``), 1.1
+(``rba_eco1``), 2.0 (``rba8800``), 3.0 (``rba7200c``), 4.0 (``rba_spare``),
+4.1 (``rba_eco2``) and 5.0 (``rba_lp``). Each needs new base layers, so
+neither is mended by ECO on those layouts.
+
+**Lone level entries fill the level queue at about 32.** The packer closes
+the open level word in every cycle that brings no pair, so an entry that
+arrives alone takes a whole word of four, and the queue's room, counted in
+words, runs out after 32 or 33 such entries. A lane fed one-pair beats with
+a gap of one or two cycles after each transfer drops its ``in_lvl_ready``
+after 33 or 32 entries with nothing leaving, where the Interface promises at
+least 60. With two-pair beats every second cycle it takes 66, and with beats
+back to back 127. A sender that hands over one lane's record before the
+next lane's can then hang the block: a record of 50 entries on lane 0 sent
+as one-pair beats every second cycle stops at 33 while the merge waits for
+lane 1. 5.1's bench finds both on 5.0's RTL (``make lp1-bench-50``). A
+sender avoids the fault by filling both pairs of a beat, or by offering its
+beats back to back, or by keeping each lane at most 32 entries ahead of the
+others.
+
+**``col_iso`` reaches the merge decision unsynchronized.** The pin closes the
+clamps of the switched lanes' merge flags and idle flags directly, while the
+merge drops those lanes with the synchronized ``iso_core`` two ``clk_core``
+edges later. If ``col_iso`` changes while the block is enabled with a
+switched lane active, which the Integration notes do not allow, the merge's
+decision can change part way through a ``clk_core`` cycle, and its
+registers can take different decisions at one edge: lanes 0 to 2 can lose
+an entry and stay misaligned until the next flush, a beat can be pushed for
+a lane that did not advance, and an output slot's gated clock can be
+clipped, while ``ISO_ERR`` suggests that the remaining lanes are good.
+Changed as the Integration notes allow, with the core disabled and idle and
+no switched lane active, the pin changes no register. After an ``ISO_ERR``
+on these releases, software disables the block, waits for ``IDLE`` and
+commits again before it trusts the output. Sign-off's crossing check finds
+the path on 5.0's final netlist once the pin is declared as entering only
+its synchronizers (``signoff/rba_lp_iso_case.toml``): it reaches 2,982
+endpoints, among them lane 0's level register file's read enable and the
+output slots' clock-gate enables.
 
 Release 5.0
 -----------

@@ -48,11 +48,12 @@ set eco_hold_target 8
 # Sizing for power
 # 5.1's netlist, laid out with 5.0's settings, routed at 54.2%, over the 54%
 # ceiling: its tree took 65 more clk_core buffers and its repairs 186 more
-# hold buffers, most of them on the output slots' head registers, whose tail
-# registers' gate the tree hangs 15 to 20 ps earlier in four lanes. With
-# setup at +122 ps, the repair on global routes gives back what is above
-# 80 ps as smaller cells before hold is repaired, and the slower cells spare
-# 189 hold buffers, most of them at the lane inputs.
+# hold buffers, most of them on the output slots' head registers, since in
+# four lanes the tree clocks the tail registers' gate 13 to 21 ps before the
+# head registers' gate. With setup at +122 ps, the repair on global routes
+# gives back what is above 80 ps as smaller cells before hold is repaired,
+# and the slower cells spare 189 hold buffers, most of them at the lane
+# inputs.
 set power_setup_margin 80
 
 # Timing models

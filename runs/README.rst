@@ -7,7 +7,8 @@ column says otherwise. The record check compares the runs of 1.0 with the
 rows named ``rba`` in ``signoff.csv``, those of ECO 1 with the rows
 named ``rba_eco1``, those of speed grade 8800 and the compact part with
 ``rba8800`` and ``rba7200c``, and those of the tape-out base and ECO 2 with
-``rba_spare`` and ``rba_eco2``, and those of release 5.0 with ``rba_lp``.
+``rba_spare`` and ``rba_eco2``, those of release 5.0 with ``rba_lp``, and
+those of release 5.1 with ``rba_lp1``.
 Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
@@ -418,6 +419,61 @@ cause and what followed.
      - 4,220
      - 53.6%
      - 17_release_5
+   * - 5.1 on 5.0's settings (mended netlist)
+     - ``f752428``
+     - sign-off's layout groups passed, 25.315 mW; the metrics check's utilization failed
+     - +121.7
+     - 0
+     - +8.1
+     - 0
+     - 0 judged
+     - 4,292
+     - 54.2%, over
+     - 18_release_5_1
+   * - 5.1, tree skew limit 20 ps (scratch)
+     - ``f752428``
+     - final, flow's report; utilization over
+     - +99.2
+     - 0
+     - +5.9
+     - 0
+     - n/a
+     - n/a
+     - 54.6%, over
+     - 18_release_5_1
+   * - 5.1, sink clusters of 64 (scratch)
+     - ``f752428``
+     - final, flow's report; utilization over
+     - +116.0
+     - 0
+     - +4.3
+     - 0
+     - n/a
+     - n/a
+     - 54.1%, over
+     - 18_release_5_1
+   * - 5.1, sizing for power above 50 ps (scratch)
+     - ``f752428``
+     - final, flow's report; utilization 1.3 um2 over
+     - +82.7
+     - 0
+     - +6.2
+     - 0
+     - n/a
+     - n/a
+     - 54.01%, over
+     - 18_release_5_1
+   * - Release 5.1 layout: sizing for power above 80 ps
+     - ``53cec75``
+     - SIGNOFF PASS, recorded as ``rba_lp1``, 25.286 mW
+     - +116.5
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 4,271
+     - 54.0%
+     - 18_release_5_1
 
 Records:
 
@@ -440,6 +496,7 @@ Records:
    15_release_4
    16_power_recovery
    17_release_5
+   18_release_5_1
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
