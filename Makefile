@@ -64,10 +64,11 @@ signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 # are the command's; an own check or a read-back that fails fails the
 # target too, and the other levels still run. Release 1.0 and the tape-out
 # base are built first, since ECO 1 and ECO 2 start from their routed
-# databases, and the patched sources, which the grade, the compact part,
-# the tape-out base and release 5.0 share. The levels then run at most
-# SIGNOFF_PARALLEL at a time, the longest first, each with its own log in
-# build/signoff/logs.
+# databases, with 1.0's pin order, which the other levels' read-backs of pin
+# compatibility compare with, and the patched sources, which the grade, the
+# compact part, the tape-out base and releases 5.0 and 5.1 share. The levels
+# then run at most SIGNOFF_PARALLEL at a time, the longest first, each with
+# its own log in build/signoff/logs.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LEVELS := g8800 compact lp lp1 rba eco1 spare eco2
 SIGNOFF_LEVEL_THREADS ?= 4
@@ -77,7 +78,7 @@ SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RUN_FLAGS ?=
 
 signoff: $(RF_VIEWS)
-	$(MAKE) final
+	$(MAKE) final $(BUILD)/flow/rba_pins.txt
 	$(MAKE) eco1-src eco1-synth eco2-src lp-src lp1-src
 	$(MAKE) spare-final
 	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs

@@ -98,7 +98,7 @@ COMPACT_OUTLINE := 79.920 150.660
 COMPACT_BASE_LEF ?= $(BASE_FLOW)/6_final.lef
 COMPACT_BASE_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-compact-check-compat:
+compact-check-compat: $(COMPACT_BASE_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --outline $(COMPACT_OUTLINE) --supply-shapes layers \
 	  --base-lef $(COMPACT_BASE_LEF) --lef $(COMPACT_HANDOFF)/rba.lef \
 	  --base-pins $(COMPACT_BASE_PINS) --pins $(COMPACT_HANDOFF)/rba_pins.txt

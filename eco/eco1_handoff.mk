@@ -86,7 +86,7 @@ eco1-check-handoff:
 ECO1_BASE_LEF ?= $(BASE_FLOW)/6_final.lef
 ECO1_BASE_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-eco1-check-compat:
+eco1-check-compat: $(ECO1_BASE_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --base-lef $(ECO1_BASE_LEF) --lef $(ECO1_HANDOFF)/rba.lef \
 	  --base-pins $(ECO1_BASE_PINS) --pins $(ECO1_HANDOFF)/rba_pins.txt
 

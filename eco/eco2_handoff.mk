@@ -87,7 +87,7 @@ eco2-check-handoff:
 ECO2_BASE_LEF ?= $(BASE_FLOW)/6_final.lef
 ECO2_BASE_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-eco2-check-compat:
+eco2-check-compat: $(ECO2_BASE_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --base-lef $(ECO2_BASE_LEF) --lef $(ECO2_HANDOFF)/rba.lef \
 	  --base-pins $(ECO2_BASE_PINS) --pins $(ECO2_HANDOFF)/rba_pins.txt
 

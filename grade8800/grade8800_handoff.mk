@@ -93,7 +93,7 @@ g8800-check-handoff:
 G8800_BASE_LEF ?= $(BASE_FLOW)/6_final.lef
 G8800_BASE_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-g8800-check-compat:
+g8800-check-compat: $(G8800_BASE_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --supply-shapes report \
 	  --base-lef $(G8800_BASE_LEF) --lef $(G8800_HANDOFF)/rba.lef \
 	  --base-pins $(G8800_BASE_PINS) --pins $(G8800_HANDOFF)/rba_pins.txt

@@ -91,6 +91,6 @@ spare-check-handoff:
 SPARE_BASE_LEF ?= $(BASE_FLOW)/6_final.lef
 SPARE_BASE_PINS ?= $(BASE_FLOW)/rba_pins.txt
 
-spare-check-compat:
+spare-check-compat: $(SPARE_BASE_PINS)
 	@$(PYTHON_EXE) checks/handoff_compat.py --base-lef $(SPARE_BASE_LEF) --lef $(SPARE_HANDOFF)/rba.lef \
 	  --base-pins $(SPARE_BASE_PINS) --pins $(SPARE_HANDOFF)/rba_pins.txt
