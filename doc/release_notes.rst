@@ -70,7 +70,13 @@ port-register skew (sign-off, SS)      14.3 ps                     22.2 ps
 CI runs 5.1's function sign-off, the added cases on 5.0's RTL, and its
 placement with equivalence, spare check and early sign-off.
 
-The release runs of 5.1 are not made yet.
+The release commit is ``ecad7b6``. In a clean clone of it, ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` rebuilt all eight layouts byte for byte and
+exited 0 after 58 min 13 s alone on the machine: every level's ``signoff
+run --release`` gave SIGNOFF PASS with the lock compared (``rba_lp1`` 29
+passed, its goals with ``power_mw`` among them), and every own check,
+equivalence check, spare check, hand-off view and read-back passed
+(``runs/18_release_5_1.rst``).
 
 Errata of releases 1.0 to 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -237,3 +237,55 @@ views read back (SS models within +0.22 and -4.52 ps of flat timing, FF
 within +0.09 and -3.22 ps; 12 isolation strategies over 456 clamps in the
 netlist UPF; pin compatibility with 1.0: 1,446 of 1,446 signal shapes, 163
 of 163 supply shapes, 1,447 of 1,447 pin-order lines).
+
+Release runs
+------------
+
+The first release run, ``make signoff SIGNOFF_RUN_FLAGS=--release`` in a
+clean clone of ``acd1ecd`` beside the locked copy, with no ``build/``
+folder at the start, rebuilt all eight layouts byte for byte and gave
+SIGNOFF PASS at every level, but exited 2 after 3,950 s: the pin
+compatibility read-backs of the grade and the compact part found no 1.0
+pin order.
+
+.. code-block:: text
+
+   handoff compat: FAIL format: [Errno 2] No such file or directory: 'build/flow/rba_pins.txt'
+   make[3]: *** [grade8800/grade8800_handoff.mk:97: g8800-check-compat] Error 1
+
+With 5.1 added, the levels run four at a time as g8800, compact, lp, lp1,
+then rba, eco1, spare, eco2, and 1.0's own level, whose hand-off writes
+``build/flow/rba_pins.txt``, came in the second group. ``make signoff`` now
+builds that file before the levels, and every compatibility read-back
+names it as a prerequisite (``ecad7b6``).
+
+The release run, the same command in a clean clone of ``ecad7b6`` beside
+the locked copy with no ``build/`` folder at the start, alone on the
+machine, exited 0 after 3,493 s (58 min 13 s). Every level's ``signoff run
+--release`` gave SIGNOFF PASS with the lock compared, and every own check,
+equivalence check, spare check, hand-off view and read-back passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rba8800: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba7200c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba_lp1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rba_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All eight ``6_final.def`` files equal the released and recorded ones byte
+for byte: 1.0 ``9281fddf…08f95b55``, 1.1 ``e277dfd9…a254b065``, 2.0
+``3f99b53e…7794dba6``, 3.0 ``98ed3513…e4af50d3``, 4.0
+``0f10bfe2…92c3caf3``, 4.1 ``92d7f1a2…17354170``, 5.0
+``753d60c9…c0b48f13`` and 5.1 ``4c11216c…68d29ee4``. 5.1's figures in this
+run are the recorded ones (25.286 mW, setup +116.5 ps, hold +7.51 ps), and
+its ``crossings``, ``goals`` and ``record`` passed.
+
+CI (``.ci/run``) on a clean clone of ``53cec75`` with an empty ``HOME`` and
+only ``PATH`` from the shell, alone on the machine: 33 passed, 0 failed in
+5 min 25 s. CI was not run again on ``ecad7b6``, whose changes after
+``53cec75`` are documents, a comment of ``lp1/settings.tcl`` and the order
+of ``make signoff``'s first steps.

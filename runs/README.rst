@@ -474,6 +474,30 @@ cause and what followed.
      - 4,271
      - 54.0%
      - 18_release_5_1
+   * - Release 5.1, clean checkout (first try)
+     - ``acd1ecd``
+     - SIGNOFF PASS for all eight levels and every layout byte for byte;
+       the grade's and compact part's pin read-backs found no 1.0 pin order
+     - +116.5
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 4,271
+     - 54.0%
+     - 18_release_5_1
+   * - Release 5.1, clean checkout
+     - ``ecad7b6``
+     - SIGNOFF PASS for all eight levels with the release bars, and ``make
+       signoff`` from a clean checkout, every layout rebuilt byte for byte
+     - +116.5
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 4,271
+     - 54.0%
+     - 18_release_5_1
 
 Records:
 
