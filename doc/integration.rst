@@ -296,8 +296,9 @@ The UPF declares both domains, their supplies, the power states of
 ``VDD_COL`` and the isolation that the block's own clamps provide. ASAP7 has
 no isolation or switch cells, and the chip must insert none on the block's
 boundary. Two files are handed over. ``rba.upf`` is the intent of the RTL and
-names the switched lanes ``u_lane[3]`` to ``u_lane[6]`` and the clamp control
-``iso_en``, for RTL simulation and for a new synthesis. ``rba_netlist.upf``
+names the switched lanes ``u_lane[3]`` to ``u_lane[6]`` and the clamp
+controls, ``iso_en`` and, from release 5.1, ``merge_iso_en``, for RTL
+simulation and for a new synthesis. ``rba_netlist.upf``
 describes the flat routed netlist. It lists the region's cells by their
 netlist names and describes the clamps that the netlist already holds. The
 clamp enable reaches the clamps through buffers and inverters, so it has one

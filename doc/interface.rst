@@ -575,10 +575,10 @@ after it, until the core holds a valid configuration again and is enabled.
 ``IDLE`` reads 1 while the core is in reset. The core follows ``ENABLE`` only
 outside its reset, so if ``ENABLE`` was 1 when a core reset began or changes
 during it, ``BUSY`` reads 1 until the core has followed it after the reset.
-A ``COMMIT`` written while the core is held in reset completes without a
-load (``CFG_VALID`` 0, ``ACTIVE`` 0), while a request that first reaches the
-core after the reset has ended is loaded (``CFG_VALID`` 1, with the new
-settings). ``STATUS`` always shows what the core holds.
+A ``COMMIT`` whose walk ends while the core is held in reset completes
+without a load (``CFG_VALID`` 0, ``ACTIVE`` 0), and one whose walk ends after
+the reset is loaded (``CFG_VALID`` 1, with the new settings), also when it was
+written during the reset. ``STATUS`` always shows what the core holds.
 
 ``presetn`` alone clears the registers, the schema and the walker, and
 clears ``ENABLE``. The core sees ``ENABLE`` fall and disables and flushes
