@@ -143,15 +143,18 @@ check-handoff-netlist:
 
 # RTL UPF
 # Every name in rba.upf must exist in the RTL, elaborated from design.json
-# with its hierarchy kept.
+# with its hierarchy kept, and its supplies and power states must be those
+# that rba_netlist.upf declares. Both parts run even when the first fails.
 check-handoff-upf:
-	$(call handoff_need,$(HANDOFF_DIR)/rba.upf)
+	$(call handoff_need,$(HANDOFF_DIR)/rba.upf $(HANDOFF_DIR)/rba_netlist.upf)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@UPF_FILE=$(HANDOFF_DIR)/rba.upf RESULTS_DIR=$(HANDOFF_CHECK_DIR) LANES=$(LANES) DESIGN_JSON=$(HANDOFF_DESIGN) \
 	  timeout $(HANDOFF_TIMEOUT) $(YOSYS) -q -c checks/handoff_upf.tcl > $(HANDOFF_CHECK_DIR)/upf.log 2>&1; \
 	  status=$$?; grep '^handoff' $(HANDOFF_CHECK_DIR)/upf.log; \
 	  grep -q '^handoff upf: [0-9]* names' $(HANDOFF_CHECK_DIR)/upf.log \
-	    || { tail -5 $(HANDOFF_CHECK_DIR)/upf.log; echo "handoff upf: the check did not finish, log $(HANDOFF_CHECK_DIR)/upf.log"; exit 1; }; \
+	    || { tail -5 $(HANDOFF_CHECK_DIR)/upf.log; echo "handoff upf: the check did not finish, log $(HANDOFF_CHECK_DIR)/upf.log"; status=1; }; \
+	  $(PYTHON_EXE) checks/handoff_upf_states.py --rtl $(HANDOFF_DIR)/rba.upf --netlist $(HANDOFF_DIR)/rba_netlist.upf \
+	    || status=1; \
 	  exit $$status
 
 # Pin order
