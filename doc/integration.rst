@@ -495,7 +495,8 @@ read-back fails on the damaged copies in ``tests/cases``
        layout for the netlist
      - every name resolves, in the RTL elaborated with its hierarchy or in
        the netlist. Every clamp is in one strategy with its own enable net,
-       value and sense
+       value and sense. Both declare the same supplies and power states,
+       command for command
    * - pin order
      - every port with its edge, order, layer and position
      - every port once, lane ports west in the column-major order, each on

@@ -672,9 +672,13 @@ is set and those lanes leave the mask, as the Interface of rba states in
 section Switched lanes. The other lanes go on, still aligned, provided that
 ``clk_core`` runs four cycles before ``VDD_COL`` goes.
 
-The UPF (``upf/rba.upf``; ``lp1/rba.upf`` from release 5.1, with the merge's
-clamps on ``merge_iso_en``) declares ``PD_TOP`` and ``PD_COL``, their supplies
-and the isolation strategies that the clamps implement. ASAP7 has no
+The UPF (``upf/rba.upf``) declares ``PD_TOP`` and ``PD_COL``, their supplies,
+the power states ``all_on`` and ``col_off``, and the isolation strategies
+that the clamps implement. From release 5.1 the RTL UPF is written by
+``scripts/upf_level.py`` from ``upf/rba.upf``, all but its isolation, and
+``lp1/rba_isolation.upf``, with the merge's clamps on ``merge_iso_en``, so it
+declares the supplies and power states of the netlist UPF, which is written
+from the same file. ASAP7 has no
 isolation or switch cells, so the UPF documents the intent and the clamps are
 plain gates kept by name.
 

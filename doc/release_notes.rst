@@ -22,9 +22,11 @@ its two synchronizers (Errata below). ``ID`` reads 0x7200_0501 (``MAJOR`` 5,
 ``MINOR`` 1). Its sign-off configuration ``signoff/rba_lp1.toml`` includes
 5.0's locked limits, ``signoff/rba_lp.limits.toml``, with the goal of
 ``power_mw`` at most 25.5, and declares ``col_iso`` as entering only its
-synchronizers, which sign-off's crossing check verifies. 5.1 has its own RTL
-UPF (``lp1/rba.upf``). Releases 1.0 to 5.0 keep their layouts byte for
-byte.
+synchronizers, which sign-off's crossing check verifies. 5.1's RTL UPF is
+written by ``scripts/upf_level.py`` from the supplies, domains and power
+states of ``upf/rba.upf`` (``all_on`` and ``col_off``), as its netlist UPF
+is, and from its own isolation section, ``lp1/rba_isolation.upf``. Releases
+1.0 to 5.0 keep their layouts byte for byte.
 
 .. image:: layout_lp1.png
    :alt: routed layout of release 5.1, north up: the PD_COL region in the north half, register files facing west, spare clusters among the logic
@@ -63,6 +65,7 @@ port-register skew (sign-off, SS)      14.3 ps                     22.2 ps
 ``lp1-final``                           the flow from floorplan to GDS in ``build/lp1``
 ``lp1-check-spares-place``,             the spare check on the placed and final layouts
 ``lp1-check-spares-final``
+``lp1-upf``                             the RTL UPF in ``build/lp1/rba.upf``
 ``signoff-lp1``                         its sign-off, own checks, equivalence, spare
                                         check, hand-off views and read-back
 ======================================  ==================================================

@@ -17,7 +17,18 @@ define lp1_stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: lp1-handoff lp1-check-handoff lp1-check-compat
+.PHONY: lp1-upf lp1-handoff lp1-check-handoff lp1-check-compat
+
+# RTL UPF: the supplies, domains and power states of upf/rba.upf, from which
+# the netlist UPF takes them too, with the level's own isolation section
+LP1_UPF := $(LP1_DIR)/rba.upf
+
+lp1-upf: $(LP1_UPF)
+
+$(LP1_UPF): scripts/upf_level.py upf/rba.upf lp1/rba_isolation.upf
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/upf_level.py upf/rba.upf lp1/rba_isolation.upf \
+	  "Power intent of rba release 5.1 with LANES = 7, lanes 3 to 6 on the switched rail" $@
 
 # When make runs the flow on the level's folder, the flow's own rules name
 # these files too, so the rules below are left out there.
@@ -62,7 +73,7 @@ $(LP1_FLOW)/rba_netlist.upf: $(LP1_FLOW)/upf_netlist.md5
 endif
 
 # Views in one folder, named as in release 1.0
-lp1-handoff: $(LP1_LIBS) $(LP1_RESOLVED_SDCS) $(LP1_FLOW)/rba_pins.txt $(LP1_FLOW)/rba_netlist.upf
+lp1-handoff: $(LP1_LIBS) $(LP1_RESOLVED_SDCS) $(LP1_FLOW)/rba_pins.txt $(LP1_FLOW)/rba_netlist.upf $(LP1_UPF)
 	@for file in $(LP1_FINAL); do test -f $$file || { echo "lp1 handoff: $$file is missing"; exit 1; }; done
 	rm -rf $(LP1_HANDOFF) && mkdir -p $(LP1_HANDOFF)/sdc
 	cp $(LP1_FLOW)/6_final.gds $(LP1_HANDOFF)/rba.gds
@@ -71,7 +82,7 @@ lp1-handoff: $(LP1_LIBS) $(LP1_RESOLVED_SDCS) $(LP1_FLOW)/rba_pins.txt $(LP1_FLO
 	cp $(LP1_FLOW)/6_final.spef $(LP1_HANDOFF)/rba.spef
 	cp $(LP1_LIBS) $(LP1_HANDOFF)/
 	cp $(LP1_RESOLVED_SDCS) $(LP1_HANDOFF)/sdc/
-	cp lp1/rba.upf $(LP1_HANDOFF)/
+	cp $(LP1_UPF) $(LP1_HANDOFF)/
 	cp $(LP1_FLOW)/rba_netlist.upf $(LP1_HANDOFF)/
 	cp $(LP1_FLOW)/rba_pins.txt $(LP1_HANDOFF)/
 	@ls -l $(LP1_HANDOFF) $(LP1_HANDOFF)/sdc

@@ -1,32 +1,7 @@
-# Power intent of rba release 5.1 with LANES = 7, lanes 3 to 6 on the switched rail
-upf_version 2.1
-
-# Supplies, all at 0.7 V
-create_supply_port VDD
-create_supply_port VDD_COL
-create_supply_port VSS
-create_supply_net VDD
-create_supply_net VDD_COL
-create_supply_net VSS
-connect_supply_net VDD -ports VDD
-connect_supply_net VDD_COL -ports VDD_COL
-connect_supply_net VSS -ports VSS
-
-# Domains
-create_power_domain PD_TOP -include_scope
-create_power_domain PD_COL -elements {u_lane[3] u_lane[4] u_lane[5] u_lane[6]}
-set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
-set_domain_supply_net PD_COL -primary_power_net VDD_COL -primary_ground_net VSS
-
-# Power states
-# VDD_COL is switched off at the external regulator, and there is no switch cell in the block.
-add_port_state VDD -state {on 0.7}
-add_port_state VDD_COL -state {on 0.7} -state {off off}
-add_port_state VSS -state {ground 0}
-create_pst rba_states -supplies {VDD VDD_COL VSS}
-add_pst_state all_on -pst rba_states -state {on on ground}
-
 # Isolation
+# Release 5.1's own section of its RTL UPF. scripts/upf_level.py writes the
+# whole file (make lp1-upf) with the supplies, domains and power states of
+# upf/rba.upf before it.
 # The clamps already stand in the RTL as kit AND and OR cells (u_clamp[i].u_iso),
 # so these strategies describe them and no tool must insert cells for them. They
 # sit in PD_TOP on VDD. The clamps towards the ports take iso_en, which rises
