@@ -81,6 +81,15 @@ passed, its goals with ``power_mw`` among them), and every own check,
 equivalence check, spare check, hand-off view and read-back passed
 (``runs/18_release_5_1.rst``).
 
+5.1's hand-off views are those of commit ``46447d4``. Its RTL UPF declares
+the power states ``all_on`` and ``col_off``, as the netlist UPF does; the
+RTL UPF built on ``ecad7b6`` declares ``all_on`` alone, so that ``VDD_COL``
+off is no legal state in it. The layout and the other views are made from
+the same routed database by the same scripts. In a clean clone of
+``46447d4``, ``make signoff SIGNOFF_RUN_FLAGS=--release`` rebuilt all eight
+layouts byte for byte and gave SIGNOFF PASS at every level, with every
+read-back passing (``runs/19_upf_5_1.rst``).
+
 Errata of releases 1.0 to 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -498,6 +498,18 @@ cause and what followed.
      - 4,271
      - 54.0%
      - 18_release_5_1
+   * - Release 5.1's hand-off with the mended RTL UPF, clean checkout
+     - ``46447d4``
+     - SIGNOFF PASS for all eight levels with the release bars, and ``make
+       signoff`` from a clean checkout, every layout rebuilt byte for byte
+     - +116.5
+     - 0
+     - +7.5
+     - 0
+     - 0 judged
+     - 4,271
+     - 54.0%
+     - 19_upf_5_1
 
 Records:
 
@@ -521,6 +533,7 @@ Records:
    16_power_recovery
    17_release_5
    18_release_5_1
+   19_upf_5_1
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
