@@ -37,6 +37,10 @@ include lp1/lp1.mk
 include lp1/lp1_layout.mk
 include lp1/lp1_signoff.mk
 include lp1/lp1_handoff.mk
+include lp2/lp2.mk
+include lp2/lp2_layout.mk
+include lp2/lp2_signoff.mk
+include lp2/lp2_handoff.mk
 
 # RF views for timing and power
 RF_MACROS := fakeregfile_32x46 fakeregfile_128x64
@@ -66,11 +70,11 @@ signoff-early: $(BUILD)/flow/5_place.def $(RF_VIEWS)
 # base are built first, since ECO 1 and ECO 2 start from their routed
 # databases, with 1.0's pin order, which the other levels' read-backs of pin
 # compatibility compare with, and the patched sources, which the grade, the
-# compact part, the tape-out base and releases 5.0 and 5.1 share. The levels
+# compact part, the tape-out base and releases 5.0 to 5.2 share. The levels
 # then run at most SIGNOFF_PARALLEL at a time, the longest first, each with
 # its own log in build/signoff/logs.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_LEVELS := g8800 compact lp lp1 rba eco1 spare eco2
+SIGNOFF_LEVELS := g8800 compact lp lp1 lp2 rba eco1 spare eco2
 SIGNOFF_LEVEL_THREADS ?= 4
 SIGNOFF_PARALLEL ?= 4
 # SIGNOFF_RUN_FLAGS = --release runs each level's sign-off against the
@@ -79,7 +83,7 @@ SIGNOFF_RUN_FLAGS ?=
 
 signoff: $(RF_VIEWS)
 	$(MAKE) final $(BUILD)/flow/rba_pins.txt
-	$(MAKE) eco1-src eco1-synth eco2-src lp-src lp1-src
+	$(MAKE) eco1-src eco1-synth eco2-src lp-src lp1-src lp2-src
 	$(MAKE) spare-final
 	@rm -rf $(BUILD)/signoff/logs && mkdir -p $(BUILD)/signoff/logs
 	@printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I @level@ sh -c \
