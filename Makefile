@@ -39,6 +39,7 @@ include lp1/lp1_signoff.mk
 include lp1/lp1_handoff.mk
 include lp2/lp2.mk
 include lp2/lp2_bench.mk
+include lp2/lp2_proof.mk
 include lp2/lp2_layout.mk
 include lp2/lp2_signoff.mk
 include lp2/lp2_handoff.mk
