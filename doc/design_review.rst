@@ -966,3 +966,78 @@ as stated.
      - The section names both function changes and the bench change, and
        the Release notes list the erratum.
      - The Release notes of rba, release 5.0.
+
+Level packing of release 5.2
+----------------------------
+
+Release 5.2 changes the rule by which the packer closes a level word (Plan,
+Data flow through a lane). Findings 74 to 78 come from a reading of the
+changed sections of the Plan and the Interface by a reader with no part in
+them, given only the requirements and those documents. The reader worked
+cases cycle by cycle, and ran a small cycle model of the stated rules on
+about 31,000 random patterns of one-pair, two-pair and empty beats with
+gaps and held lanes, which found no bubble while demand was continuous, no
+read of a word in the cycle it is written and no overflow of the RF. No
+fault was found in the close rule itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 74
+     - "A record whose entries are all in the queue leaves a beat a cycle"
+       fails when a lane's next record starts with a value that has not
+       arrived. By the merge rule that head is class none, so lanes 0 and
+       1 with [a], [b] and [x, y, z], [w], and b's value accepted ten
+       cycles late, give x's record 15 cycles instead of 4.
+     - medium
+     - The Plan states the condition: the entry that follows the record on
+       each lane, with its value, must be queued too. The merge rule is
+       the Interface's and is not changed by 5.2.
+     - The Plan, Data flow through a lane. No bench case sends such a late
+       value.
+   * - 75
+     - "Five cycles for beats of one pair or two, back to back or not" is
+       wrong. A start that arrives while the previous record is open waits
+       for its record end (data beat at edge 6), a two-pair beat of two
+       one-entry records gives 8 for its second entry, and beats back to
+       back that arrive faster than they leave build a queue.
+     - low
+     - The Plan gives five cycles for an entry that the merge takes at
+       once into empty queues, and 6 and 8 for the two cases, inside the
+       limit of nine.
+     - The Plan, Latency. ``test=latency`` measures the first case only.
+   * - 76
+     - "A backlog builds only while the lane is held" is false: two-pair
+       beats of one long record into a lane that advances every cycle keep
+       a backlog of two.
+     - low
+     - The Plan says a backlog builds while pairs arrive faster than the
+       lane emits them.
+     - The Plan, Data flow through a lane.
+   * - 77
+     - The Plan did not say whether ``backlog`` is a register, when the
+       read pointer advances or how the fill mask is written. A registered
+       ``backlog``, a read pointer that moves with the last pair of a word,
+       or a fill mask kept from an earlier lap each give a bubble or stale
+       pairs.
+     - medium
+     - The Plan states that ``backlog`` is compared in the same cycle from
+       the pointer registers, that the read pointer advances with the read,
+       and that the whole fill mask is written with every write, as the
+       RTL does.
+     - ``test=stall``'s queued records, ``make lp2-bench-51`` and the
+       bounded proof ``make lp2-prove-packing``.
+   * - 78
+     - The worst stall pattern found by the cycle model (three one-pair
+       beats, then one-pair and two-pair beats in turn) fills words with
+       three pairs, and a lane takes about 87 entries with nothing
+       leaving, below the bench's 113 to 120.
+     - low
+     - None needed: 87 is over the 60 that the Interface promises.
+     - The bench's stall patterns do not send it (README, open points).

@@ -395,6 +395,7 @@ Release  ``ID``           ``MAJOR``  ``MINOR``
 4.1      0x7200_0401      4          1
 5.0      0x7200_0500      5          0
 5.1      0x7200_0501      5          1
+5.2      0x7200_0502      5          2
 =======  ===============  =========  =========
 
 Releases before 4.1 answer 0x010 as an unmapped address, so a part that

@@ -99,16 +99,32 @@ takes it when ``in_lvl_ready`` and ``in_lvl_valid`` are both high. The
 packer never stalls, so the ready is a plain register that leaves room in
 the queue for the beats already accepted, and no skid register is needed.
 Empty slots (rep 15) are dropped here. The packer collects pairs into a
-46-bit word of four pairs (32 bits), a fill mask (4), a record-start flag per
-pair (rep 0) and a value-present flag per pair (def at least ``D``, never
-for a chunk end). Two bits are unused. Pairs are written into the open word
-as they arrive, under the RF's bit mask. The word is closed when it is full,
-or in a cycle that brings no new pair while no earlier word waits to be read.
-A lone entry into an empty queue thus leaves at once, and entries that arrive
-one at a time behind waiting words share a word, so a lane takes well over
-the 60 entries that the Interface promises however the pairs come: 116 to
-127 in the bench's stall patterns from release 5.1 (the Release notes of rba
-give the limit of earlier releases).
+46-bit word of four pairs (32 bits), a fill mask (4), a record-start flag
+per pair (rep 0) and a value-present flag per pair (def at least ``D``,
+never for a chunk end). Two bits are unused. Pairs are written into the open
+word as they arrive, under the RF's bit mask. The word is closed when it is
+full, and in every cycle in which at most one closed word waits to be read,
+with or without a new pair. The queue tells the packer when two or more
+closed words wait (``backlog``, compared in the same cycle from its two
+pointer registers; the read pointer advances when the RF read is issued). A
+word reaches the head two edges after the edge that closes it (RF read, then
+head register), and in between the RF output register and the one waiting
+word supply the head, so a word closed this early is never late. A record
+whose entries are all in the queue, together with the entry that follows it
+on each lane (the next record's start or a chunk end, with its value where
+it has one), therefore leaves a beat a cycle. A proof on one lane's level
+path (``make lp2-prove-packing``) shows that a moved lane's head is ready in
+the next cycle whenever an entry accepted three or more cycles earlier
+stands behind it. Only a backlog keeps a part-filled word open, and a
+backlog builds only while pairs arrive faster than the lane emits them, as
+when the lane is held, so entries that arrive one at a time behind it share
+words. The whole fill mask is written with every write, so a word that stays
+part-filled never shows pairs of an earlier lap. A lane then takes well over
+the 60 entries that the Interface promises however the pairs come: 113 to
+120 in the bench's stall patterns (the Release notes of rba give the limits
+of earlier releases). A two-pair beat that finds three pairs in the open
+word closes it as it stands and opens the next word with both pairs, which
+can close from the next cycle on.
 
 **Level and value queues.** Each lane has a level RF of 32 words, which is
 128 entries, and a value RF of 128 words of 64 bits. The value stream has
@@ -246,39 +262,43 @@ which its beat is taken.
      - accepted into the port register
      - port register
    * - 1
-     - pairs and their flags written into the open word of the level RF
-     - level RF word
+     - pairs and their flags written into the open word of the level RF,
+       which is closed at once since no closed word waits, write pointer
+       advanced
+     - level RF word, write pointer
    * - 2
-     - word closed, write pointer advanced
-     - write pointer
-   * - 3
      - RF read into its output register, which is the prefetch
      - RF output register
-   * - 4
+   * - 3
      - head register and its flags presented to the merge
      - head register, head flags
-   * - 5
+   * - 4
      - merge decision loads the output slot, ``out_valid`` rises
      - output slot
-   * - 6
+   * - 5
      - beat taken with ``out_ready`` high
      -
 
-That is six cycles against the limit of nine. A beat carries at most two
-pairs, so the word closes one cycle after its first write, either because
-that cycle brings no pair or because a second two-pair beat fills it. When
-beats carry one pair each and arrive back to back, the word stays open until
-its fourth pair and the first entry waits two more cycles, which gives
-eight. The value of a defined entry is written into the value RF at edge 1,
-read at edge 2 and held in the prefetch at edge 3, so it is at the front
-before its level entry reaches the head. A value that arrives after its
-entry leaves five edges after it is accepted. The bench at seven lanes
-measures both paths. ``test=workload`` gives ``bench_latency_cycles`` = 6,
-from the last lane's first accepted entry to the first beat taken, with
-beats of two pairs. ``test=latency`` sends one-pair beats back to back into
-empty queues on all seven lanes, each record closed by a chunk end so that
-no queue builds up, and measures 8 edges for every one of its 301 entries
-(``bench_max_latency_cycles`` = 8).
+That is five cycles against the limit of nine, for beats of one pair or two
+into empty queues, since with no backlog every word closes at its first
+write, and for an entry that the merge takes at once: a continuation, or a
+start while no record is open. A start that arrives while the previous
+record is still open first lets that record's record-end beat go, so its
+data beat is taken at edge 6, and a two-pair beat of two one-entry records
+waits for two record ends, which gives 8 for its second entry. These two
+figures are derived from the table and the merge rule and are not measured
+by the bench. The value of a defined entry is written into the value RF at
+edge 1 and read at edge 2, and a value in that read already counts as at
+hand when the head flags are computed, so it is never later than its level
+entry. A value that arrives after its entry also leaves five edges after it
+is accepted. The bench at seven lanes measures both paths. ``test=workload``
+gives ``bench_latency_cycles`` = 5, from the last lane's first accepted
+entry to the first beat taken, with beats of two pairs. ``test=latency``
+sends one-pair beats back to back into empty queues on all seven lanes, each
+record closed by a chunk end so that no queue builds up, and measures 5
+edges for every one of its 301 entries (``bench_max_latency_cycles`` = 5).
+Releases up to 5.1 close a word one cycle after its first write at the
+earliest and give 6 and 8 (Release notes of rba).
 
 Throughput
 ----------
@@ -2034,11 +2054,11 @@ outline:
    * - ``bench_latency_cycles``
      - at most 9
      - ``test=workload``
-     - 6
+     - 6, and 5 from release 5.2
    * - ``bench_max_latency_cycles``
      - at most 9
      - ``test=latency``
-     - 8
+     - 8, and 5 from release 5.2
    * - ``bench_workload_cycles / bench_workload_records``
      - at most 2.0
      - ``test=workload``
