@@ -101,23 +101,6 @@ rba_lp,setup_slack_ns,0.074456
 rba_lp,synth_cells,22284
 rba_lp,timed_endpoints,49375
 rba_lp,wire_length_um,177526
-rba_spare,bench_latency_cycles,6
-rba_spare,bench_workload_cycles,3998
-rba_spare,bench_workload_records,1999
-rba_spare,cell_area_um2,4246.86
-rba_spare,core_area_um2,13149.5
-rba_spare,cycles_per_record,2
-rba_spare,die_area_um2,14188.6
-rba_spare,excepted_endpoints,20600
-rba_spare,exceptions,14
-rba_spare,hold_slack_ns,0.00498
-rba_spare,max_delays_ns,11.111
-rba_spare,period_ns,1.111
-rba_spare,power_mw,26.5244
-rba_spare,setup_slack_ns,0.093774
-rba_spare,synth_cells,21934
-rba_spare,timed_endpoints,49268
-rba_spare,wire_length_um,195749
 rba_lp1,bench_latency_cycles,6
 rba_lp1,bench_workload_cycles,3998
 rba_lp1,bench_workload_records,1999
@@ -135,3 +118,37 @@ rba_lp1,setup_slack_ns,0.116456
 rba_lp1,synth_cells,22332
 rba_lp1,timed_endpoints,49799
 rba_lp1,wire_length_um,180127
+rba_lp2,bench_latency_cycles,5
+rba_lp2,bench_workload_cycles,3998
+rba_lp2,bench_workload_records,1999
+rba_lp2,cell_area_um2,4239.92
+rba_lp2,core_area_um2,13149.5
+rba_lp2,cycles_per_record,2
+rba_lp2,die_area_um2,14188.6
+rba_lp2,excepted_endpoints,14682
+rba_lp2,exceptions,14
+rba_lp2,hold_slack_ns,0.006568
+rba_lp2,max_delays_ns,11.111
+rba_lp2,period_ns,1.111
+rba_lp2,power_mw,25.112
+rba_lp2,setup_slack_ns,0.103498
+rba_lp2,synth_cells,22854
+rba_lp2,timed_endpoints,49799
+rba_lp2,wire_length_um,179749
+rba_spare,bench_latency_cycles,6
+rba_spare,bench_workload_cycles,3998
+rba_spare,bench_workload_records,1999
+rba_spare,cell_area_um2,4246.86
+rba_spare,core_area_um2,13149.5
+rba_spare,cycles_per_record,2
+rba_spare,die_area_um2,14188.6
+rba_spare,excepted_endpoints,20600
+rba_spare,exceptions,14
+rba_spare,hold_slack_ns,0.00498
+rba_spare,max_delays_ns,11.111
+rba_spare,period_ns,1.111
+rba_spare,power_mw,26.5244
+rba_spare,setup_slack_ns,0.093774
+rba_spare,synth_cells,21934
+rba_spare,timed_endpoints,49268
+rba_spare,wire_length_um,195749
