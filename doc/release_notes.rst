@@ -6,8 +6,108 @@ own in ``signoff/``, and it keeps the layouts of the earlier releases byte
 for byte. Releases 1.0 and 1.1 are the DDR5-7200 part, release 2.0 is speed
 grade 8800, release 3.0 the compact part, releases 4.0 and 4.1 the
 DDR5-7200 part's tape-out base and its first metal-only ECO, release 5.0
-its revision for less power, and release 5.1 that revision with two faults
-mended. The newest release comes first.
+its revision for less power, release 5.1 that revision with two faults
+mended, and release 5.2 the same with its level packer mended. The
+newest release comes first.
+
+Release 5.2
+-----------
+
+Release 5.2 (``rba_lp2``) is release 5.1 with the level packer's close rule
+mended, laid out again by 5.1's flow and settings on the same outline,
+pins, grid, bump offset, constraints and 56 spare clusters. A part-filled
+level word is now closed in every cycle in which at most one closed word
+waits to be read, with or without a new pair, so a record whose entries are
+in the block leaves in n + 1 consecutive cycles (Errata of release 5.1
+below), and a lane still takes well over 60 level entries with nothing
+leaving. The latency with empty queues falls from 6 cycles, 8 with one-pair
+beats back to back, to 5 in both. ``ID`` reads 0x7200_0502 (``MAJOR`` 5,
+``MINOR`` 2). Its sign-off configuration ``signoff/rba_lp2.toml`` includes
+5.0's locked limits with the goal of ``power_mw`` at most 25.5, as 5.1's
+does. Its RTL UPF is written from ``upf/rba.upf`` and its own isolation
+section, ``lp2/rba_isolation.upf``, which holds 5.1's clamps. Releases 1.0
+to 5.1 keep their layouts byte for byte, and every script and patch of
+their ECOs stays in the build.
+
+.. image:: layout_lp2.png
+   :alt: routed layout of release 5.2, north up: the PD_COL region in the north half, register files facing west, spare clusters among the logic
+
+The mended netlist has 522 more cells than 5.1's (22,854 against 22,332).
+About 145 of them are in the packers and queues, and the rest are the
+offset counters and the walker, which synthesis mapped with more cells
+(its estimate of the layout missed the clock by 14 ps, where 5.1's met it
+with 3 ps to spare). With 5.1's settings the netlist routed at 53.8%,
+inside the window, and drew 0.17 mW less than 5.1 on the workload
+(``runs/20_release_5_2.rst``).
+
+=====================================  ==========================  ==========================
+Figure                                 5.1 ``rba_lp1``             5.2 ``rba_lp2``
+=====================================  ==========================  ==========================
+power on ``test=workload``             25.286 mW                   25.112 mW
+setup, hold (sign-off)                 +116.5 ps, +7.5 ps          +103.5 ps, +6.6 ps
+utilization (metrics check)            54.0%                       53.8%
+SLVT                                   0.3%                        2.1%
+cells synthesized, placed              22,332, 28,497              22,854, 28,383
+drop ``VDD``, ``VDD_COL``, ``VSS``     1.14%, 1.31%, 1.77%         1.09%, 1.39%, 1.80%
+wire length                            180,127 um                  179,749 um
+port-register skew (sign-off, SS)      22.2 ps                     24.1 ps
+latency (``test=workload``,            6, 8 cycles                 5, 5 cycles
+``test=latency``)
+level entries, stall patterns          116 to 127                  113 to 120
+=====================================  ==========================  ==========================
+
+======================================  ==================================================
+``make`` target                         What it does
+======================================  ==================================================
+``lp2-src``, ``lp2-synth``              the patched copy (5.1's patches, then
+                                        ``lp2/lp2_fix.patch`` and ``lp2/lp2_tb.patch``)
+                                        and its synthesis
+``lp2-bench-51``                        5.2's queued-record cases on 5.1's RTL, which must
+                                        fail at every added case and nowhere else
+``lp2-prove-packing``,                  the proof of the close rule on one lane's level
+``lp2-prove-packing-51``                path: a moved lane's head is ready in the next
+                                        cycle whenever an entry accepted three or more
+                                        cycles earlier stands behind it, and a held lane
+                                        keeps its ready up to 60 entries (bounded at 40
+                                        and 70 cycles, and by k-induction); on 5.1's RTL
+                                        it must find a counterexample to the first
+``lp2-final``                           the flow from floorplan to GDS in ``build/lp2``
+``lp2-check-spares-place``,             the spare check on the placed and final layouts
+``lp2-check-spares-final``
+``lp2-upf``                             the RTL UPF in ``build/lp2/rba.upf``
+``signoff-lp2``                         its sign-off, own checks, equivalence, spare
+                                        check, hand-off views and read-back
+======================================  ==================================================
+
+CI runs 5.2's function sign-off, the added cases on 5.1's RTL, the bounded
+proof of the packing on 5.2's and 5.1's RTL, and 5.2's placement with
+equivalence, spare check and early sign-off.
+
+The release commit is ``9631f8b``. In a clean clone of it, ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` rebuilt all nine layouts byte for byte, 5.2's
+with ``6_final.def`` sha256 ``51b05ccb…``, and exited 0 after 87 min 11 s,
+the last seven minutes beside a CI run: every level's ``signoff run
+--release`` gave SIGNOFF PASS with the lock compared (``rba_lp2`` 29
+passed, its goals and recorded figures among them), and every own check,
+equivalence check, spare check, hand-off view and read-back passed
+(``runs/20_release_5_2.rst``).
+
+Errata of release 5.1
+~~~~~~~~~~~~~~~~~~~~~
+
+**A queued record can leave with a gap.** 5.1 closes a part-filled level
+word in a cycle without a pair only while no closed word waits to be read.
+Entries that arrive while a closed word waits stay in the open word, which
+then needs a read, unpacking and the head register after the entries ahead
+of it are used up, so the lane's head is missing for one cycle. A record of
+3 to 5 entries whose pairs came one a beat every second to fourth cycle,
+held until all its entries were queued, leaves in n + 2 cycles with
+``out_ready`` high, ``out_valid`` low for one cycle after its third data
+beat; with a second record behind it the gap falls between data beats. No
+entry is lost or reordered, and the latency limit holds. 5.2's bench finds
+it on 5.1's RTL (``make lp2-bench-51``). Releases 1.0 to 5.0 close a word in
+every cycle without a pair and show no such gap, but carry the level queue
+erratum of 1.0 to 5.0 below.
 
 Release 5.1
 -----------

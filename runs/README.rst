@@ -7,8 +7,9 @@ column says otherwise. The record check compares the runs of 1.0 with the
 rows named ``rba`` in ``signoff.csv``, those of ECO 1 with the rows
 named ``rba_eco1``, those of speed grade 8800 and the compact part with
 ``rba8800`` and ``rba7200c``, and those of the tape-out base and ECO 2 with
-``rba_spare`` and ``rba_eco2``, those of release 5.0 with ``rba_lp``, and
-those of release 5.1 with ``rba_lp1``.
+``rba_spare`` and ``rba_eco2``, those of release 5.0 with ``rba_lp``,
+those of release 5.1 with ``rba_lp1``, and those of release 5.2 with
+``rba_lp2``.
 Cell area is the standard cells' area without the
 RFs, and utilization counts cells, taps and RFs over the core. RTL freeze:
 commit ``fd462a7``. Each record below the table gives the report lines, the
@@ -510,6 +511,31 @@ cause and what followed.
      - 4,271
      - 54.0%
      - 19_upf_5_1
+   * - Release 5.2, 5.1's settings on the mended netlist, sign-off with
+       ``--record``
+     - ``9b832f0``
+     - SIGNOFF PASS, own checks, equivalence, spare check and hand-off
+       read-back passed; the same layout from a second run
+     - +103.5
+     - 0
+     - +6.6
+     - 0
+     - 0 judged
+     - 4,240
+     - 53.8%
+     - 20_release_5_2
+   * - Release 5.2, clean checkout
+     - ``9631f8b``
+     - SIGNOFF PASS for all nine levels with the release bars, and ``make
+       signoff`` from a clean checkout, every layout rebuilt byte for byte
+     - +103.5
+     - 0
+     - +6.6
+     - 0
+     - 0 judged
+     - 4,240
+     - 53.8%
+     - 20_release_5_2
 
 Records:
 
@@ -534,6 +560,7 @@ Records:
    17_release_5
    18_release_5_1
    19_upf_5_1
+   20_release_5_2
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
