@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/capacity.mk
 include checks/checks.mk
 include checks/timing.mk
 include flow/flow.mk
