@@ -283,6 +283,227 @@ foreach net_name {VDD VDD_COL VSS} {
   puts "pdn: $net_name pin has $shapes M8 shapes"
 }
 
+# Via enclosure at strap ends
+# pdngen can end a strap flush with a cut of its own via, as where a short
+# channel strap on M5 meets the end of an M6 strap, and that cut then has no
+# enclosure on any side. The kit asks for the enclosure below on at least two
+# opposite sides of every cut, by the metal below and the metal above, and
+# the flow's DRC deck does not measure it at a strap's short edge. Such a
+# strap is lengthened past the cut, once no other net's shape or block lies
+# within the layer's spacing of the added piece. The enclosures are in nm.
+set enclosures {V2 5 V3 5 V4 11 V5 11 V6 11 V7 11 V8 20}
+set upper_enclosures {V2 5 V3 11 V4 11 V5 11 V6 11 V7 11 V8 20}
+set bucket [dbu 2.0]
+
+proc bucket_keys {x0 y0 x1 y1} {
+  set keys {}
+  for {set i [expr {$x0 / $::bucket}]} {$i <= $x1 / $::bucket} {incr i} {
+    for {set j [expr {$y0 / $::bucket}]} {$j <= $y1 / $::bucket} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+
+# Parts of box a that box b leaves uncovered
+proc box_minus {a b} {
+  lassign $a x0 y0 x1 y1
+  lassign $b u0 v0 u1 v1
+  if {$u0 >= $x1 || $u1 <= $x0 || $v0 >= $y1 || $v1 <= $y0} {
+    return [list $a]
+  }
+  set parts {}
+  if {$v0 > $y0} { lappend parts [list $x0 $y0 $x1 $v0] }
+  if {$v1 < $y1} { lappend parts [list $x0 $v1 $x1 $y1] }
+  set w0 [expr {max($y0, $v0)}]
+  set w1 [expr {min($y1, $v1)}]
+  if {$u0 > $x0} { lappend parts [list $x0 $w0 $u0 $w1] }
+  if {$u1 < $x1} { lappend parts [list $u1 $w0 $x1 $w1] }
+  return $parts
+}
+
+proc is_covered {area boxes} {
+  set left [list $area]
+  foreach box $boxes {
+    set next {}
+    foreach part $left {
+      lappend next {*}[box_minus $part $box]
+    }
+    set left $next
+    if {$left eq {}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sides of the cut with the enclosure, in the order west east south north
+proc enclosed_sides {cut boxes enclosure} {
+  lassign $cut x0 y0 x1 y1
+  set sides {}
+  foreach strip [list [list [expr {$x0 - $enclosure}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $enclosure}] $y1] \
+      [list $x0 [expr {$y0 - $enclosure}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $enclosure}]]] {
+    lappend sides [is_covered $strip $boxes]
+  }
+  return $sides
+}
+
+proc two_opposite {sides} {
+  lassign $sides west east south north
+  expr {($west && $east) || ($south && $north)}
+}
+
+# Shapes of the supply nets by layer, in buckets
+array set metal_shapes {}
+set cuts {}
+foreach net_name {VSS VDD VDD_COL} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set shape [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box $swire]
+        foreach key [bucket_keys {*}[lrange $shape 1 4]] {
+          lappend metal_shapes([[$box getTechLayer] getName],$key) $shape
+        }
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      lassign [$box getViaXY] via_x via_y
+      set lower [[$via getBottomLayer] getName]
+      set upper [[$via getTopLayer] getName]
+      foreach via_box [$via getBoxes] {
+        set layer_name [[$via_box getTechLayer] getName]
+        set shape [list $net_name [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+          [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}] via {}]
+        if {$layer_name in [list $lower $upper]} {
+          foreach key [bucket_keys {*}[lrange $shape 1 4]] {
+            lappend metal_shapes($layer_name,$key) $shape
+          }
+          continue
+        }
+        set cut_layer $layer_name
+        if {![dict exists $enclosures $cut_layer]} {
+          continue
+        }
+        lappend cuts [list $net_name $cut_layer $lower $upper \
+          [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+          [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
+      }
+    }
+  }
+}
+
+# The RFs' supply pins count as their nets' metal, as do the vias' own
+# metal boxes, but neither is lengthened
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VSS VDD VDD_COL}} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry tech_layer rect
+      set shape [list [$net getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] pin {}]
+      foreach key [bucket_keys {*}[lrange $shape 1 4]] {
+        lappend metal_shapes([$tech_layer getName],$key) $shape
+      }
+    }
+  }
+}
+
+proc shapes_near {layer x0 y0 x1 y1} {
+  set found {}
+  foreach key [bucket_keys $x0 $y0 $x1 $y1] {
+    if {[info exists ::metal_shapes($layer,$key)]} {
+      foreach shape $::metal_shapes($layer,$key) {
+        if {$shape ni $found} {
+          lappend found $shape
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set lengthened 0
+foreach cut $cuts {
+  lassign $cut net_name cut_layer lower upper x0 y0 x1 y1
+  foreach layer [list $lower $upper] nanometres [list [dict get $enclosures $cut_layer] [dict get $upper_enclosures $cut_layer]] {
+    set enclosure [dbu [expr {$nanometres / 1000.0}]]
+    set reach [list [expr {$x0 - $enclosure}] [expr {$y0 - $enclosure}] [expr {$x1 + $enclosure}] [expr {$y1 + $enclosure}]]
+    set own {}
+    foreach shape [shapes_near $layer {*}$reach] {
+      if {[lindex $shape 0] eq $net_name} {
+        lappend own [lrange $shape 1 4]
+      }
+    }
+    if {[two_opposite [enclosed_sides [list $x0 $y0 $x1 $y1] $own $enclosure]]} {
+      continue
+    }
+
+    # The strap that holds the cut is lengthened along its own direction
+    set strap {}
+    foreach shape [shapes_near $layer $x0 $y0 $x1 $y1] {
+      lassign $shape other u0 v0 u1 v1
+      if {$other eq $net_name && [lindex $shape 5] ni {pin via} && $u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1} {
+        set strap $shape
+        break
+      }
+    }
+    if {$strap eq {}} {
+      error "pdn: no $layer strap of $net_name holds the $cut_layer cut at ([um $x0], [um $y0])"
+    }
+    lassign $strap other u0 v0 u1 v1 box swire
+    if {$v1 - $v0 > $u1 - $u0} {
+      set new [list $u0 [expr {min($v0, $y0 - $enclosure)}] $u1 [expr {max($v1, $y1 + $enclosure)}]]
+    } else {
+      set new [list [expr {min($u0, $x0 - $enclosure)}] $v0 [expr {max($u1, $x1 + $enclosure)}] $v1]
+    }
+    if {![two_opposite [enclosed_sides [list $x0 $y0 $x1 $y1] [concat $own [list $new]] $enclosure]]} {
+      error "pdn: the $cut_layer cut of $net_name at ([um $x0], [um $y0]) lacks its enclosure on $layer across the strap too"
+    }
+
+    # Room for the added piece
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set space [$tech_layer getSpacing]
+    lassign $new n0 m0 n1 m1
+    set halo [list [expr {$n0 - $space}] [expr {$m0 - $space}] [expr {$n1 + $space}] [expr {$m1 + $space}]]
+    foreach shape [shapes_near $layer {*}$halo] {
+      lassign $shape other s0 t0 s1 t1
+      if {$other ne $net_name && $s0 < [lindex $halo 2] && [lindex $halo 0] < $s1
+          && $t0 < [lindex $halo 3] && [lindex $halo 1] < $t1} {
+        error "pdn: lengthening the $layer strap of $net_name at ([um $x0], [um $y0]) would come within [um $space] um of $other"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] < [lindex $halo 2] && [lindex $halo 0] < [$inst_box xMax]
+            && [$inst_box yMin] < [lindex $halo 3] && [lindex $halo 1] < [$inst_box yMax]} {
+          error "pdn: lengthening the $layer strap of $net_name at ([um $x0], [um $y0]) would reach [$inst getName]"
+        }
+      }
+    }
+
+    set shape_type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    set box [odb::dbSBox_create $swire $tech_layer {*}$new $shape_type]
+    foreach key [bucket_keys $u0 $v0 $u1 $v1] {
+      set index [lsearch -exact $metal_shapes($layer,$key) $strap]
+      set metal_shapes($layer,$key) [lreplace $metal_shapes($layer,$key) $index $index]
+    }
+    set strap [list $net_name {*}$new $box $swire]
+    foreach key [bucket_keys {*}$new] {
+      lappend metal_shapes($layer,$key) $strap
+    }
+    puts "pdn: $layer strap of $net_name lengthened to ([um $n0], [um $m0]) - ([um $n1], [um $m1]) to enclose the $cut_layer cut at ([um $x0], [um $y0])"
+    incr lengthened
+  }
+}
+puts "pdn: $lengthened straps lengthened to enclose their vias"
+
 foreach net_name {VDD VDD_COL VSS} {
   check_power_grid -net $net_name -error_file $::env(RESULTS_DIR)/4_pdn_$net_name.rpt
 }
