@@ -106,4 +106,4 @@ signoff-rba: final $(RF_VIEWS)
 
 own-checks: final
 	$(MAKE) check-gates CHECK_NETLIST=$(BUILD)/flow/6_final.v CHECK_DIR=$(BUILD)/checks/final
-	$(MAKE) check-metrics check-rails
+	$(MAKE) check-metrics check-rails check-enclosure check-deck

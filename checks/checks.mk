@@ -23,7 +23,8 @@ STREAM_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TECH := $(PHYS_DIR)/asap7.lyt
 
-.PHONY: check-metrics check-rails check-metrics-cases check-rails-cases
+.PHONY: check-metrics check-rails check-enclosure check-deck check-metrics-cases check-rails-cases \
+  check-enclosure-cases check-deck-cases
 
 # Metrics
 check-metrics:
@@ -69,6 +70,31 @@ check-rails: $(STREAM_TECH)
 	@test -f $(RAILS_GDS) || { echo "check-rails: $(RAILS_GDS) is missing"; exit 1; }
 	set -o pipefail; { $(call rail_check,$(LAYOUT_DEF),$(RAILS_GDS),$(PHYS_DIR)/rails_$(RAILS_NAME).txt); } \
 	  | tee $(PHYS_DIR)/rails_$(RAILS_NAME).log
+
+# Via enclosure
+# With LAYOUT_GDS empty the DEF is streamed first, as for the rail check, so
+# that the grid's vias are judged from placement on.
+ENCLOSURE_TECH := $(ASAP7_DIR)/KLayout/asap7.lyt
+ENCLOSURE_GDS = $(or $(LAYOUT_GDS),$(PHYS_DIR)/$(RAILS_NAME).gds)
+
+check-enclosure: $(STREAM_TECH)
+	@test -f $(LAYOUT_DEF) || test -n "$(LAYOUT_GDS)" || { echo "check-enclosure: $(LAYOUT_DEF) is missing"; exit 1; }
+	$(if $(LAYOUT_GDS),,$(call stream_gds,$(LAYOUT_DEF),$(ENCLOSURE_GDS)))
+	@test -f $(ENCLOSURE_GDS) || { echo "check-enclosure: $(ENCLOSURE_GDS) is missing"; exit 1; }
+	set -o pipefail; $(PYTHON_EXE) checks/via_enclosure.py --gds $(ENCLOSURE_GDS) --tech $(ENCLOSURE_TECH) \
+	  --report $(PHYS_DIR)/enclosure_$(notdir $(basename $(ENCLOSURE_GDS))).txt \
+	  | tee $(PHYS_DIR)/enclosure_$(notdir $(basename $(ENCLOSURE_GDS))).log
+
+# The flow's DRC deck on the metal and vias of the whole die, where sign-off
+# samples windows of it
+DECK_FILE := $(ASAP7_DIR)/drc/asap7.lydrc
+
+check-deck:
+	@test -f $(LAYOUT_GDS) || { echo "check-deck: $(LAYOUT_GDS) is missing"; exit 1; }
+	@mkdir -p $(PHYS_DIR)
+	set -o pipefail; $(PYTHON_EXE) checks/deck_die.py --gds $(LAYOUT_GDS) --tech $(ENCLOSURE_TECH) \
+	  --deck $(DECK_FILE) --klayout $(KLAYOUT) --work $(PHYS_DIR)/deck_$(notdir $(basename $(LAYOUT_GDS))) \
+	  | tee $(PHYS_DIR)/deck_$(notdir $(basename $(LAYOUT_GDS))).log
 
 # Cases
 # The good case must pass and each bad case must fail with the fault that
@@ -126,3 +152,50 @@ check-rails-cases: $(STREAM_TECH)
 	  grep -q "^rails: $$kind:" $$log || { echo "rails: $$case fails without a $$kind fault"; cat $$log; exit 1; }; \
 	done
 	@echo "rails: good case passes, $$(ls tests/cases/rails_bad_*.def | wc -l) bad cases fail"
+
+# Each small layout of tests/cases/enclosure_case.py holds one cut of V2 to V8
+# between two wires. The good case must pass and each bad case must fail on
+# the rule that follows its name.
+ENCLOSURE_CASES := bad_strap_end:V5.M5.EN.1 bad_short_end:V5.M5.EN.1 bad_upper_end:V5.M6.EN.2 \
+  bad_short_cap:V2.M3.EN.2 bad_top_end:V8.M9.EN.2 "bad_missing_layer:V7.M7.EN.1: no V7 cut"
+
+check-enclosure-cases:
+	@mkdir -p $(PHYS_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/enclosure_case.py --tech $(ENCLOSURE_TECH) --case good \
+	  --out $(PHYS_CASE_DIR)/enclosure_good.gds || exit 1; \
+	$(PYTHON_EXE) checks/via_enclosure.py --gds $(PHYS_CASE_DIR)/enclosure_good.gds --tech $(ENCLOSURE_TECH) \
+	  --report $(PHYS_CASE_DIR)/enclosure_good.txt > $(PHYS_CASE_DIR)/enclosure_good.log 2>&1 \
+	  || { cat $(PHYS_CASE_DIR)/enclosure_good.log; echo "enclosure: the good case fails"; exit 1; }
+	@for entry in $(ENCLOSURE_CASES); do \
+	  name=$${entry%%:*}; rule=$${entry#*:}; log=$(PHYS_CASE_DIR)/enclosure_$$name.log; \
+	  $(PYTHON_EXE) tests/cases/enclosure_case.py --tech $(ENCLOSURE_TECH) --case $$name \
+	    --out $(PHYS_CASE_DIR)/enclosure_$$name.gds || exit 1; \
+	  if $(PYTHON_EXE) checks/via_enclosure.py --gds $(PHYS_CASE_DIR)/enclosure_$$name.gds --tech $(ENCLOSURE_TECH) \
+	       --report $(PHYS_CASE_DIR)/enclosure_$$name.txt > $$log 2>&1; then \
+	    echo "enclosure: the case $$name passes"; exit 1; \
+	  fi; \
+	  case "$$rule" in \
+	    *:*) grep -qF "enclosure: $$rule" $$log ;; \
+	    *) grep -q "^enclosure: $$rule fail: 1 of" $$log ;; \
+	  esac || { cat $$log; echo "enclosure: the case $$name fails, but not on $$rule"; exit 1; }; \
+	  echo "enclosure: $$name fails as it should: $$(grep -m1 -F "enclosure: $${rule%%:*}" $$log)"; \
+	done
+	@echo "enclosure: the good case passes and every bad case fails"
+
+# The deck check must fail on the compact part's fault, drawn small, and on a
+# missing GDS
+check-deck-cases:
+	@mkdir -p $(PHYS_CASE_DIR)
+	@$(PYTHON_EXE) tests/cases/enclosure_case.py --tech $(ENCLOSURE_TECH) --case bad_strap_end \
+	  --out $(PHYS_CASE_DIR)/deck_bad_strap_end.gds
+	@if $(MAKE) --no-print-directory check-deck LAYOUT_GDS=$(PHYS_CASE_DIR)/deck_bad_strap_end.gds \
+	     PHYS_DIR=$(PHYS_CASE_DIR) > $(PHYS_CASE_DIR)/deck_bad_strap_end.log 2>&1; then \
+	  echo "deck: the case bad_strap_end passes"; exit 1; \
+	fi; \
+	grep -q "^deck: V5.M5.EN.1 FAIL: 1 markers" $(PHYS_CASE_DIR)/deck_bad_strap_end.log \
+	  || { cat $(PHYS_CASE_DIR)/deck_bad_strap_end.log; echo "deck: the case bad_strap_end fails, but not on V5.M5.EN.1"; exit 1; }
+	@if $(MAKE) --no-print-directory check-deck LAYOUT_GDS=$(PHYS_CASE_DIR)/absent.gds \
+	     PHYS_DIR=$(PHYS_CASE_DIR) > $(PHYS_CASE_DIR)/deck_absent.log 2>&1; then \
+	  echo "deck: a missing GDS passes"; exit 1; \
+	fi
+	@echo "deck: the strap end case fails on V5.M5.EN.1 and a missing GDS fails"

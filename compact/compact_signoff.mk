@@ -11,10 +11,10 @@ COMPACT_METRICS := PHYS_DIR=$(COMPACT_DIR)/phys METRICS_SDC=$(COMPACT_SDC_DIR)/r
 .PHONY: compact-own-checks signoff-compact signoff-compact-function signoff-compact-early
 
 # Final netlist and layout: the gate-level checks of release 1.1, then the
-# metrics and the rail check
+# metrics, the rail check, the via enclosure and the deck on the whole die
 compact-own-checks:
 	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(COMPACT_FLOW)/6_final.v CHECK_DIR=$(COMPACT_CHECKS)
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(COMPACT_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(COMPACT_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(COMPACT_FLOW)/6_final.gds $(COMPACT_METRICS)
 
 # Design description

@@ -62,7 +62,7 @@ eco1-eq-final: $(ECO1_FLOW)/6_final.v $(ECO1_SYN)/rba.v
 # Own checks of the ECO's final layout: those of 1.0 and the APB read check
 eco1-own-checks:
 	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(ECO1_FLOW)/6_final.v CHECK_DIR=$(ECO1_DIR)/checks
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(ECO1_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(ECO1_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(ECO1_FLOW)/6_final.gds PHYS_DIR=$(ECO1_DIR)/phys
 
 # Sign-off of the patched RTL and bench, and of the whole ECO with its own

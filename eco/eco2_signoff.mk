@@ -7,7 +7,7 @@
 eco2-own-checks:
 	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(ECO2_FLOW)/6_final.v CHECK_DIR=$(ECO2_DIR)/checks
 	$(MAKE) eco2-bench-final eco2-bench-base
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(ECO2_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(ECO2_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(ECO2_FLOW)/6_final.gds PHYS_DIR=$(ECO2_DIR)/phys
 
 # Sign-off of the whole ECO with its own checks, the equivalence of its

@@ -12,10 +12,10 @@ G8800_METRICS := PHYS_DIR=$(G8800_PHYS) METRICS_SDC=$(G8800_SDC_DIR)/rba_func.sd
 .PHONY: g8800-own-checks g8800-check-metrics-place signoff-g8800 signoff-g8800-function signoff-g8800-early
 
 # Final netlist and layout: the gate-level checks of release 1.1, then the
-# metrics and the rail check
+# metrics, the rail check, the via enclosure and the deck on the whole die
 g8800-own-checks:
 	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(G8800_FLOW)/6_final.v CHECK_DIR=$(G8800_CHECKS)
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(G8800_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(G8800_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(G8800_FLOW)/6_final.gds $(G8800_METRICS)
 
 # Utilization and the floorplan's metrics at global placement

@@ -13,7 +13,7 @@ lp-own-checks:
 	  APB_X_ARGS=+id=$(LP_ID)
 	$(MAKE) lp-bench-final
 	$(MAKE) lp-check-setup lp-check-setup-case
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(LP_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(LP_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(LP_FLOW)/6_final.gds PHYS_DIR=$(LP_DIR)/phys
 
 # Sizing for power keeps at least 30 ps of setup at SS on the extracted

@@ -12,7 +12,7 @@ lp1-own-checks:
 	  APB_X_ARGS=+id=$(LP1_ID)
 	$(MAKE) lp1-bench-final
 	$(MAKE) lp1-check-setup
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(LP1_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(LP1_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(LP1_FLOW)/6_final.gds PHYS_DIR=$(LP1_DIR)/phys
 
 # At least 30 ps of setup at SS on the extracted final layout, as for 5.0.

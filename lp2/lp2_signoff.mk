@@ -12,7 +12,7 @@ lp2-own-checks:
 	  APB_X_ARGS=+id=$(LP2_ID)
 	$(MAKE) lp2-bench-final
 	$(MAKE) lp2-check-setup
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(LP2_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(LP2_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(LP2_FLOW)/6_final.gds PHYS_DIR=$(LP2_DIR)/phys
 
 # At least 30 ps of setup at SS on the extracted final layout, as for 5.0.

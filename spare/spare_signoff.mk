@@ -17,10 +17,10 @@ spare-eq-final: $(ECO1_SYN)/rba.v
 	$(call equivalence,final,$(SPARE_FLOW)/6_final.v)
 
 # Final netlist and layout: the gate-level checks of release 1.1, then the
-# metrics and the rail check
+# metrics, the rail check, the via enclosure and the deck on the whole die
 spare-own-checks:
 	$(MAKE) check-gates check-apb-x CHECK_NETLIST=$(SPARE_FLOW)/6_final.v CHECK_DIR=$(SPARE_CHECKS)
-	$(MAKE) check-metrics check-rails LAYOUT_DEF=$(SPARE_FLOW)/6_final.def \
+	$(MAKE) check-metrics check-rails check-enclosure check-deck LAYOUT_DEF=$(SPARE_FLOW)/6_final.def \
 	  LAYOUT_GDS=$(SPARE_FLOW)/6_final.gds PHYS_DIR=$(SPARE_DIR)/phys
 
 # Sign-off
