@@ -838,6 +838,17 @@ are the only feed points that sign-off gets.
 The value RFs, the largest single loads, sit near their rail's bumps where
 the bands allow.
 
+The kit asks every cut to be enclosed by the metal below and the metal above
+on at least two opposite sides (5 nm for V2 and V3, 11 nm for V3 by M4 and
+for V4 to V7, 20 nm for V8). pdngen can end a strap flush with a cut of its
+own via, which then has no enclosure on any side. On the compact part a
+short VSS channel strap on M5 met the end of an M6 strap in this way at
+(77.551, 67.700) um. The grid step lengthens such a strap past the cut by
+the enclosure, once it has checked that no other net's shape or block lies
+within the layer's spacing of the added piece, and prints each strap it
+lengthened (``build/*/flow/4_pdn.log``). It lengthens none on any other
+level.
+
 The static drop limit is 3% of 0.7 V (21 mV) at 1.25 times the power of all
 seven lanes streaming one-entry records. Static drop is linear in current, so
 at the workload's own power the limit is 3% / 1.25 = 2.4% (16.8 mV), which is
@@ -1500,7 +1511,8 @@ The part's final netlist and layout get every own check of release 1.1:
 scan shift through every chain, the reset and APB read checks, isolation
 with ``clk_core`` running and stopped, the metrics (SLVT share, utilization
 and density of each domain, aspect, pins, layers and port-register spread),
-the rail check, and every read-back of the hand-off views, with the
+the rail check, the via enclosure and the deck on the whole die, and every
+read-back of the hand-off views, with the
 pin-compatibility read-back holding the west pins to 1.0's place, layer and
 order and the east pins to 1.0's order, layer and y.
 
@@ -2075,3 +2087,27 @@ port-register skew, the rail of each region cell and clamp, the four-state
 isolation simulation and the scan shift, and read back every hand-off
 view. The Design review lists which run covers each finding, and the runs
 record gives every result.
+
+Sign-off runs the flow's DRC deck on 36 windows of 10 um drawn from the
+die's windows (128 on the compact part), so two own checks cover the whole
+die of every level. ``make check-deck`` runs the same deck over the metal and
+via layers (M1 to M9, V1 to V9) of the whole GDS and fails on any marker
+outside the rules that the platform's router and grid break on every
+layout: M1.S.2 where the kit's cells meet the rails, the tip-to-tip and
+run-length rules M4.S.3 to M7.S.5, which the technology LEF does not give
+the router, and V1.M2.AUX.2 to V7.M8.AUX.2 under the grid's via arrays. The
+layers below M1 are the kit's cells, and a flat run of them over a die takes
+hours, so they are left to sign-off's windows and its lvs. ``make
+check-enclosure`` measures the enclosure of every V2 to V8 cut on each side
+against the rules above. The deck holds a cut to the metal below and, for
+V3 and V8 alone, to the metal above, so it misses a wire above V4 to V7 whose
+short edge ends at the cut (V4.M5.EN.2 to V7.M8.EN.2). V1 is not measured,
+since its cuts lie in the kit's cells and in the rails' via arrays, whose
+18 nm rails give no enclosure across.
+
+The level queue's capacity has an own check on the RTL of every release
+(``make check-capacity-levels``). A lane held with ``out_ready`` low and
+fed one-pair beats back to back must take at least 108 entries, 27 full
+words of four, where words of three pairs would hold 96 in all, and must
+release them in order. Releases 1.0 to 5.1 take 127 and 5.2 takes 116 or
+117.
