@@ -13,7 +13,8 @@ import klayout.rdb as rdb
 from rails import layer_numbers
 
 # The deck runs on M1 to M9 and V1 to V9 alone. The layers below are those
-# of the kit's cells, whose flat run over a whole die takes hours.
+# of the kit's cells, and a whole-die run of them is far slower than of the
+# metal.
 LAYERS = [f"M{level}" for level in range(1, 10)] + [f"V{level}" for level in range(1, 10)]
 
 # Markers that the hierarchical run finds inside one of the kit's cells are

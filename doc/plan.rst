@@ -2093,15 +2093,18 @@ die's windows (128 on the compact part), so two own checks cover the whole
 die of every level. ``make check-deck`` runs the same deck over the metal and
 via layers (M1 to M9, V1 to V9) of the whole GDS and fails on any marker
 outside the rules that the platform's router and grid break on every
-layout: M1.S.2 where the kit's cells meet the rails, the tip-to-tip and
-run-length rules M4.S.3 to M7.S.5, which the technology LEF does not give
-the router, and V1.M2.AUX.2 to V7.M8.AUX.2 under the grid's via arrays. The
-layers below M1 are the kit's cells, and a flat run of them over a die takes
-hours, so they are left to sign-off's windows and its lvs. ``make
+layout: the tip-to-tip and run-length rules M4.S.3 to M7.S.5, which the
+technology LEF does not give the router, and V1.M2.AUX.2 to V7.M8.AUX.2
+under the grid's via arrays. Markers inside the kit's cells (M1.S.2 in the
+scan flops, V1.S.4 in ``DFFHQNx1``) are their own layout and are not
+judged either. The layers below M1 are the kit's cells, and a whole-die run
+of them is far slower than of the metal, so they are left to sign-off's
+windows and its lvs. ``make
 check-enclosure`` measures the enclosure of every V2 to V8 cut on each side
-against the rules above. The deck holds a cut to the metal below and, for
-V3 and V8 alone, to the metal above, so it misses a wire above V4 to V7 whose
-short edge ends at the cut (V4.M5.EN.2 to V7.M8.EN.2). V1 is not measured,
+against the rules above. The deck holds V4 to V7 to the metal below alone,
+and V2 to the metal above by 5 nm on one side, so it misses a wire above V4
+to V7 whose short edge ends at the cut (V4.M5.EN.2 to V7.M8.EN.2) and an M3
+end cap over V2 of less than 5 nm (V2.M3.EN.2). V1 is not measured,
 since its cuts lie in the kit's cells and in the rails' via arrays, whose
 18 nm rails give no enclosure across.
 

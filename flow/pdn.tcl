@@ -288,8 +288,8 @@ foreach net_name {VDD VDD_COL VSS} {
 # channel strap on M5 meets the end of an M6 strap, and that cut then has no
 # enclosure on any side. The kit asks for the enclosure below on at least two
 # opposite sides of every cut, by the metal below and the metal above, and
-# the flow's DRC deck does not measure it at a strap's short edge. Such a
-# strap is lengthened past the cut, once no other net's shape or block lies
+# the flow's DRC deck does not read the metal above V4 to V7. Such a strap
+# is lengthened past the cut, once no other net's shape or block lies
 # within the layer's spacing of the added piece. The enclosures are in nm.
 set enclosures {V2 5 V3 5 V4 11 V5 11 V6 11 V7 11 V8 20}
 set upper_enclosures {V2 5 V3 11 V4 11 V5 11 V6 11 V7 11 V8 20}
