@@ -148,6 +148,13 @@ under 1.0's names, and ``make compact-check-handoff`` reads them back and
 compares the abstract and pin order with 1.0's (every west pin equal, every
 east pin equal but for the move of the edge).
 
+Release 3.1 replaces 3.0's GDS and DEF. They differ in two ``VSS`` straps
+of the grid, each 11 nm longer at the V5 cut that joins them, so that the
+cut has the kit's enclosure. The abstract, netlist, resolved constraints,
+netlist UPF and pin order are 3.0's, and the timing models differ by at
+most 0.01 ps, since the extraction sees the longer straps beside five nets.
+A chip that placed 3.0 takes 3.1's views with no other change.
+
 .. list-table::
    :header-rows: 1
 

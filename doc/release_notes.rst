@@ -3,12 +3,99 @@ Release notes of rba
 
 Every release of ``rba`` is a level with a sign-off configuration of its
 own in ``signoff/``, and it keeps the layouts of the earlier releases byte
-for byte. Releases 1.0 and 1.1 are the DDR5-7200 part, release 2.0 is speed
-grade 8800, release 3.0 the compact part, releases 4.0 and 4.1 the
+for byte, except where a later release mends a layout in place, as 3.1
+mends 3.0's. Releases 1.0 and 1.1 are the DDR5-7200 part, release 2.0 is speed
+grade 8800, releases 3.0 and 3.1 the compact part, releases 4.0 and 4.1 the
 DDR5-7200 part's tape-out base and its first metal-only ECO, release 5.0
 its revision for less power, release 5.1 that revision with two faults
 mended, and release 5.2 the same with its level packer mended. The
 newest release comes first.
+
+Release 3.1
+-----------
+
+Release 3.1 is the compact part (``rba7200c``) with one via of its ``VSS``
+grid mended (Errata of release 3.0 below). The grid step now lengthens a
+strap that ends flush with a cut of its own via by the kit's enclosure, and
+on the part it lengthens two: the short ``VSS`` channel strap on M5 at x =
+77.563 um, whose end moves from y = 67.988 to 67.999 um, and the ``VSS``
+strap on M6 at y = 67.844 um, whose east end moves from 77.575 to 77.586 um.
+The part's ``6_final.def`` (sha256 ``094c2139…``) differs from 3.0's
+(``98ed3513…``) in exactly these two shapes, and its netlist, LEF and
+routing are 3.0's. The extraction sees the longer straps beside five
+nets, whose capacitance rises by at most 0.11%, and sign-off's figures are
+those recorded for 3.0 (setup +104.7 ps, hold +3.4 ps, 26.342 mW). The
+grid step lengthens nothing on any other level, whose layouts stay byte
+for byte.
+
+Two own checks now run on every level's final layout beside the metrics
+and the rail check, since sign-off's DRC samples 36 of the die's windows
+of 10 um and its deck does not read the metal above V4 to V7
+(``make check-deck``, ``make check-enclosure``, Plan of rba, Limits and
+checks). CI runs the enclosure check on every placed grid, where the
+compact part's cut already stands, with the cases of both checks. A third
+check holds the level queue's capacity on the RTL of every release
+(``make check-capacity-levels``). It catches an ingress that takes a beat
+with one kept pair for a beat of two, which every other test passes: a
+held lane then takes 96 entries in words of three pairs, against 127 on
+1.0's RTL and at least 108 by the rule of four pairs a word. No RTL changes
+in 3.1.
+
+=====================================  ==========================  ==========================
+Own check, compact part                3.0 (``98ed3513``)          3.1 (``094c2139``)
+=====================================  ==========================  ==========================
+via enclosure, V2 to V8                2 cuts fail (V5.M5.EN.1,    every cut passes
+                                       V5.M6.EN.2)
+deck on the whole die                  fails V5.M5.EN.1 at the     passes
+                                       cut
+sign-off drc (36 of 128 windows)       SIGNOFF PASS; with          SIGNOFF PASS
+                                       ``--seed 1`` fails
+                                       V5.M5.EN.1
+=====================================  ==========================  ==========================
+
+======================================  ==================================================
+``make`` target                         What it does
+======================================  ==================================================
+``check-enclosure``                     the enclosure of every V2 to V8 cut of
+                                        ``LAYOUT_GDS``, or of ``LAYOUT_DEF`` streamed
+                                        when ``LAYOUT_GDS`` is empty
+``check-deck``                          the flow's deck on the metal and vias of the
+                                        whole ``LAYOUT_GDS``
+``check-enclosure-cases``,              the small cases, which must fail on their rule
+``check-deck-cases``
+``check-capacity``,                     the level queue's capacity on the RTL of
+``check-capacity-verilator``            ``CAPACITY_SOURCES``, in the simulator or Verilator
+``check-capacity-levels``,              the same on every release's RTL copy, and its
+``check-capacity-cases``                bad cases
+``signoff-compact``                     3.1's sign-off, own checks and hand-off read-back
+======================================  ==================================================
+
+The release commit is ``d97fa7b``. In a clean clone of it,
+``make signoff SIGNOFF_RUN_FLAGS=--release`` exited 0
+after 130 min 2 s: every level's ``signoff run --release`` gave SIGNOFF PASS
+with the lock compared (``rba7200c`` 29 passed, its recorded figures among
+them), and every own check, the via enclosure and the deck on the whole die
+among them, every equivalence check, spare check, hand-off view and
+read-back passed. The eight other layouts came out byte for byte as
+released, and the part's with ``6_final.def`` sha256 ``094c2139…``
+(``runs/21_release_3_1.rst``). CI on a clean clone of the same commit gave
+48 passed, 0 failed.
+
+Errata of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+**A ``VSS`` via of the grid has no enclosure.** pdngen ended a short ``VSS``
+channel strap on M5 (77.551 to 77.575 um) and the ``VSS`` strap on M6
+(67.700 to 67.988 um) flush with the V5 cut at (77.551, 67.700) to (77.575,
+67.988) um, which joins them. The cut has no enclosure by M5 on three sides
+and none by M6 on three sides, where the kit asks 11 nm on at least two
+opposite sides by each (V5.M5.EN.1 and V5.M6.EN.2). Sign-off's DRC ran its
+deck on 36 of the part's 128 windows and passed; with ``--seed 1`` its
+windows cover the cut and it fails V5.M5.EN.1, while V5.M6.EN.2 is not in
+the deck. The cut still joins the two straps, so the grid's drop and the
+function are as signed off, but the GDS breaks the kit's rules there, and
+the chip must take 3.1's GDS, which has the same pins and timing. No other
+level has such a cut, by both own checks on every layout.
 
 Release 5.2
 -----------

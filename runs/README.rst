@@ -536,6 +536,19 @@ cause and what followed.
      - 4,240
      - 53.8%
      - 20_release_5_2
+   * - Release 3.1, clean checkout
+     - ``d97fa7b``
+     - SIGNOFF PASS for all nine levels with the release bars, and ``make
+       signoff`` from a clean checkout, eight layouts byte for byte and
+       the part's with its two straps
+     - +104.7
+     - 0
+     - +3.4
+     - 0
+     - 0 judged
+     - 4,203
+     - 63.6%
+     - 21_release_3_1
 
 Records:
 
@@ -561,6 +574,7 @@ Records:
    18_release_5_1
    19_upf_5_1
    20_release_5_2
+   21_release_3_1
    bump_sweep
    bump_sweep_8800
    bump_sweep_compact
